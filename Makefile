@@ -150,7 +150,7 @@ model-test:
 	$(PYTHON) -m pytest model -q -p no:cacheprovider
 
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/test/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/test/bench
 
 xcheck-rtl:
 	$(PYTHON) scripts/xcheck.py --out build/test/xcheck
