@@ -142,12 +142,16 @@ ci: $(FLOW_BUILD)/3_gpl.odb
 # checks, and the sign-off tool's early run on that database.
 SIGNOFF = signoff run signoff/pif.toml -j $(THREADS)
 
-.PHONY: test model-test bench early xcheck-rtl
+.PHONY: test model-test passthrough-test bench early xcheck-rtl
 
-test: model-test bench xcheck-rtl ci early
+test: model-test passthrough-test bench xcheck-rtl ci early
 
 model-test:
 	$(PYTHON) -m pytest model -q -p no:cacheprovider
+
+# The pass-through structure check on a small netlist and on copies with one defect each
+passthrough-test:
+	$(PYTHON) -m pytest tests/passthrough -q -p no:cacheprovider --basetemp=build/test/passthrough
 
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/test/bench

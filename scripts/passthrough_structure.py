@@ -227,6 +227,7 @@ class Graph:
         self.cells = {}
         self.drivers = {}
         self.loads = collections.defaultdict(list)
+        self.scan_enabled = set()
         for label, (cell, pins) in netlist.instances.items():
             if cell not in directions:
                 raise Miss(f"cell {cell} of {label} is in no LEF")
@@ -257,15 +258,56 @@ class Graph:
             raise Miss(f"{label} ({cell}) has {len(outputs)} outputs in use")
         return outputs[0], self.pin_net(label, outputs[0])
 
+    def check_scan_enable(self, label):
+        if label in self.scan_enabled:
+            return
+        origin, port, level = self.source(self.pin_net(label, "SE"))
+        if origin != "port" or port != "scan_en" or level:
+            raise Miss(f"scan enable of {label} does not come from scan_en")
+        self.scan_enabled.add(label)
+
+    # Scan ends of one load: the SI pins and scan_out ports that it reaches through buffers and
+    # inverters alone, or None when anything else hangs below it, a dangling buffer included.
+    def scan_ends(self, label, pin, depth=0):
+        if depth > 100:
+            raise Miss(f"buffer loop below {label}")
+        if label == "port":
+            return [pin] if pin.startswith("scan_out[") else None
+        cell = self.cells[label]
+        if pin == "SI" and FLOP.match(cell):
+            self.check_scan_enable(label)
+            return [f"{label}/{pin}"]
+        if not (BUFFER.match(cell) or INVERTER.match(cell)):
+            return None
+        loads = self.loads.get(self.single_output(label)[1], [])
+        if not loads:
+            return None
+        ends = []
+        for load in loads:
+            below = self.scan_ends(*load, depth + 1)
+            if below is None:
+                return None
+            ends += below
+        return ends
+
+    # first end below a load that is not a scan end
+    def blocking_end(self, label, pin):
+        if label == "port" or not (BUFFER.match(self.cells[label]) or INVERTER.match(self.cells[label])):
+            return f"{label}/{pin}"
+        loads = self.loads.get(self.single_output(label)[1], [])
+        blocked = [load for load in loads if self.scan_ends(*load) is None]
+        return self.blocking_end(*blocked[0]) if blocked else f"{label} without load"
+
+    # Timing repair puts buffers in front of scan-in pins, so a branch that ends only at
+    # scan-in pins is set aside. Those pins are read only with scan_en high.
     def functional_loads(self, net, scan_taps):
         result = []
         for label, pin in self.loads.get(net, []):
-            if label == "port" and pin.startswith("scan_out["):
-                scan_taps.append(pin)
-            elif label != "port" and pin == "SI" and FLOP.match(self.cells[label]):
-                scan_taps.append(f"{label}/{pin}")
-            else:
+            ends = self.scan_ends(label, pin)
+            if ends is None:
                 result.append((label, pin))
+            else:
+                scan_taps += [(end, label != "port" and pin != "SI") for end in ends]
         return result
 
     # backward through buffers and inverters to the flop or port that drives a net
@@ -298,7 +340,11 @@ def trace(graph, start, reset_flop, scan_taps):
     for _ in range(1000):
         loads = graph.functional_loads(net, scan_taps)
         if len(loads) != 1:
-            names = ", ".join(f"{label}/{pin}" for label, pin in loads) or "nothing"
+            names = []
+            for label, pin in loads:
+                end = graph.blocking_end(label, pin)
+                names.append(f"{label}/{pin}" + ("" if end == f"{label}/{pin}" else f" (on to {end})"))
+            names = ", ".join(names) or ("scan-in pins only" if graph.loads.get(net) else "nothing")
             raise Miss(f"net {net} on the path from {start} drives {names}")
         label, pin = loads[0]
         if label == "port":
@@ -313,9 +359,11 @@ def trace(graph, start, reset_flop, scan_taps):
             parity ^= 1 if output == "QN" else 0
             flops.append(label)
             if cell.startswith("SDFH"):
-                origin, port, level = graph.source(graph.pin_net(label, "SE"))
-                if origin != "port" or port != "scan_en" or level:
-                    raise Miss(f"scan enable of {label} does not come from scan_en")
+                graph.check_scan_enable(label)
+            origin, port, level = graph.source(graph.pin_net(label, "CLK"))
+            if (origin, port, level) != ("port", "core_clk", 0):
+                where = port if origin == "port" else origin
+                raise Miss(f"{label} is clocked from {where}{' inverted' if level else ''}, not straight from core_clk")
             continue
         gate = next((name for name in GATES if cell.startswith(name + "x")), None)
         if start == "rx_valid" and gate:
@@ -387,7 +435,8 @@ def main():
     print(f"passthrough_structure {arguments.netlist.name}: {len(pairs)} bits, "
           f"{len(pairs) - len(misses)} through exactly two flops")
     print(f"  stage flops {len(stage_flops)}: " + ", ".join(f"{count} {cell}" for cell, count in sorted(flop_cells.items())))
-    print(f"  reset gates on valid {gates}, scan connections on the path {len(scan_taps)}")
+    buffered = sum(1 for end, through_buffers in scan_taps if through_buffers)
+    print(f"  reset gates on valid {gates}, scan ends on the path {len(scan_taps)} ({buffered} behind buffers)")
     for miss in misses[:20]:
         print(f"  miss: {miss}")
     if len(misses) > 20:
