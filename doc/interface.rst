@@ -13,8 +13,9 @@ tables.
 This document specifies what is seen at the ports and registers. How the block
 does it is in the Imandra-PIF Specification. The Python reference model
 (``model/pif_model.py``) computes the symbol stream and the credits for any
-configuration and any sequence of mapper beats, and agrees with every rule
-below.
+configuration and any sequence of mapper beats. Its credit loop is one cycle
+longer than the RTL's, so it gives the order and kind of every symbol but not
+the exact cycle of each credit.
 
 Ports
 -----
@@ -414,7 +415,7 @@ effect at the lane's next activation.
 
 A row is freed when its last symbol has moved from the buffer into the
 prefetch window. The exact cycle of each credit follows from the lane pipeline
-in the Imandra-PIF Specification, and the reference model gives it. At the
+in the Imandra-PIF Specification. At the
 ports, the credits sent since S1 never exceed INIT_CREDITS plus the beats
 accepted, and once every accepted symbol has been on ``psh_data`` the lane
 has owed exactly INIT_CREDITS plus the beats accepted.
@@ -778,8 +779,10 @@ core, the lanes, the registers and the tables carry on unchanged. From the
 fourth ``pclk`` edge after the pin falls at the latest, until the reset ends,
 ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0. An access in flight
 when ``presetn`` falls is abandoned, although it may still end in the first
-three ``pclk`` edges. If it was a table access still waiting for its edge, it
-is not performed. An access already performed in the core stays done.
+three ``pclk`` edges. A table write still waiting for its edge is performed if
+its request had already reached the core when the reset took the ``pclk``
+side down, and dropped otherwise, so software must not rely on either. In both
+cases the row or entry is written whole or not at all.
 
 An access that starts in the first cycle after ``presetn`` rises waits, with
 ``apb_pready`` low, until the slave is out of reset and the previous handshake
@@ -816,7 +819,8 @@ Where requests meet
      - The access ends with an error. The row or entry is written whole or
        not at all.
    * - APB reset while a table write waits
-     - The write is dropped if it was not yet done. One already done stays.
+     - Performed or dropped, depending on whether the request had reached the
+       core. Whole or not at all.
    * - APB access during core reset
      - Error, not performed.
    * - APB access in the first cycle after core reset
