@@ -6,14 +6,18 @@ $(STAMPS)/global_route.sha: flow/scripts/global_route.tcl flow/scripts/corners.t
 	$(call write_stamp)
 $(STAMPS)/detail_route.sha: flow/scripts/detail_route.tcl $(STAMPS)/global_route.sha FORCE
 	$(call write_stamp)
-$(STAMPS)/final.sha: flow/scripts/final.tcl $(STAMPS)/detail_route.sha FORCE
+$(STAMPS)/eco_hold.sha: flow/scripts/eco_hold.tcl $(STAMPS)/detail_route.sha FORCE
+	$(call write_stamp)
+$(STAMPS)/final.sha: flow/scripts/final.tcl $(STAMPS)/eco_hold.sha FORCE
 	$(call write_stamp)
 
 $(FLOW_BUILD)/5_1_grt.odb: $(STAMPS)/global_route.sha | $(FLOW_BUILD)/4_cts.odb
 	$(call run_stage,global_route)
 $(FLOW_BUILD)/5_2_route.odb: $(STAMPS)/detail_route.sha | $(FLOW_BUILD)/5_1_grt.odb
 	$(call run_stage,detail_route)
-$(FLOW_BUILD)/6_final.odb: $(STAMPS)/final.sha | $(FLOW_BUILD)/5_2_route.odb
+$(FLOW_BUILD)/5_3_eco.odb: $(STAMPS)/eco_hold.sha | $(FLOW_BUILD)/5_2_route.odb
+	$(call run_stage,eco_hold)
+$(FLOW_BUILD)/6_final.odb: $(STAMPS)/final.sha | $(FLOW_BUILD)/5_3_eco.odb
 	$(call run_stage,final)
 $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb ;
 

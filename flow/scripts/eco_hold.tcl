@@ -24,20 +24,12 @@ proc net_signatures {} {
   }
   return $signatures
 }
-set before [net_signatures]
-global_route -start_incremental
 
 # Hold repair at FF
 # The misses left after routing end at the training table's data pins, which
 # want 50 ps of hold at every corner, from the staging registers. Each missing
 # endpoint gets two small buffers in front of its pin; the table write path has
 # the whole cycle for setup. Only the new buffers are legalized.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
 set endpoints {}
 foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
     -endpoint_path_count 1 -slack_max 0] {
@@ -45,51 +37,85 @@ foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1
 }
 set endpoints [lsort -unique $endpoints]
 puts "hold endpoints to mend: [llength $endpoints]"
-set added 0
-foreach endpoint $endpoints {
-  foreach step {1 2} {
-    incr added
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $endpoint] \
-      -buffer_name eco_hold_$added -net_name eco_hold_${added}_net
-  }
-}
-puts "hold buffers added: $added"
-detailed_placement
-check_placement -verbose
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
 
-set after [net_signatures]
-set rerouted 0
-foreach name [dict keys $after] {
-  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-    set net [[ord::get_db_block] findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+# With nothing to mend, the routed database passes on as it is.
+if {[llength $endpoints]} {
+  set before [net_signatures]
+  global_route -start_incremental
+
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
-    incr rerouted
   }
-}
-puts "nets routed again: $rerouted"
-global_route -end_incremental
-global_connect
+  set added 0
+  foreach endpoint $endpoints {
+    foreach step {1 2} {
+      incr added
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $endpoint] \
+        -buffer_name eco_hold_$added -net_name eco_hold_${added}_net
+    }
+  }
+  puts "hold buffers added: $added"
+  detailed_placement
+  check_placement -verbose
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
 
-detailed_route -verbose 1 -output_drc $reports/eco_hold.drc.rpt
-set violations [drt::detailed_route_num_drvs]
-if {$violations > 0 || ![design_is_routed -verbose]} {
-  write_db $build/5_3_eco-failed.odb
-  error "the hold ECO left $violations routing violations or unrouted nets"
-}
-save_stage 5_3_eco
+  set after [net_signatures]
+  set rerouted 0
+  foreach name [dict keys $after] {
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+      set net [[ord::get_db_block] findNet $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  puts "nets routed again: $rerouted"
+  global_route -end_incremental
+  global_connect
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_3_eco.spef
+  # The router can stop on a pin with no access point next to the new cells,
+  # on a net the ECO did not touch. Those nets lose their wires too, and the
+  # router runs once more.
+  if {[catch {detailed_route -verbose 1 -output_drc $reports/eco_hold.drc.rpt} message]} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+    if {![llength $pins]} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      set net [[$block findITerm [string map {\\ {}} $pin]] getNet]
+      puts "routing again without access point: $pin ([$net getName])"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route -verbose 1 -output_drc $reports/eco_hold.drc.rpt
+  }
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations > 0 || ![design_is_routed -verbose]} {
+    write_db $build/5_3_eco-failed.odb
+    error "the hold ECO left $violations routing violations or unrouted nets"
+  }
+  save_stage 5_3_eco
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/5_3_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_3_eco.spef
+  }
+  report_corners eco_hold
+} else {
+  save_stage 5_3_eco
+  file copy -force $build/5_2_route.spef $build/5_3_eco.spef
 }
-report_corners eco_hold

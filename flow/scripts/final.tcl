@@ -1,6 +1,6 @@
 source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
-load_stage 5_2_route
+load_stage 5_3_eco
 
 # Filler
 # Each Vt has its own filler, since a gap takes the implant of its neighbours.

@@ -63,14 +63,55 @@ repair_electrical
 legalize
 
 # Setup at SS, hold at FF
-# The hold margin covers the step from routed estimates to extraction, which
-# took up to 12 ps from the paths into the table macros. scan_en is freed for
-# the hold repair, so that the chains' shift paths keep their buffers.
+# The hold margin covers the step from routed estimates to extraction. The
+# paths into the table macros lost 25 ps in that step in run R1 and missed by
+# 9.7 ps, so the tables' clock pins get 20 ps more hold uncertainty for the
+# repair. scan_en is freed for the hold repair, so that the chains' shift
+# paths keep their buffers.
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
+set table_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram7_*" *] -filter "direction == input && is_clock"]
+if {[llength $table_clock_pins] != 2} {
+  error "expected the clock pins of two table macros, found [llength $table_clock_pins]"
+}
+set_clock_uncertainty -hold 30 $table_clock_pins
 repair_timing -hold -hold_margin 15 -allow_setup_violations
+unset_clock_uncertainty -hold $table_clock_pins
 set_case_analysis [expr {$::env(STAGE_MODE) eq "shift"}] [get_ports scan_en]
 legalize
+
+# Port buffers
+# Hold repair buffers most ports by now, but the reset and map_valid inputs
+# meet their synchronizers and flops directly, and some chains end on a flop
+# or inverter at scan_out. buffer_ports skips inputs under case analysis, so
+# every port net that is not driven by a buffer or inverter, or does not feed
+# only those, gets a buffer at its pin.
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] in {core_clk pclk} || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set cell_type [[$iterm getMTerm] getIoType]
+    if {[$bterm getIoType] eq "INPUT" ? $cell_type eq "INPUT" : $cell_type eq "OUTPUT"} {
+      lappend cells [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {[llength $cells] == 0 || [llength [lsearch -all -inline -not -regexp $cells {^(BUF|INV|HB)}]] == 0} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax]) / double([$block getDbUnitsPerMicron])}]
+  set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax]) / double([$block getDbUnitsPerMicron])}]
+  set name port_buffer_[string map {[ _ ] {}} [$bterm getName]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -regexp [string map {[ \\[ ] \\]} [$net getName]]] \
+    -location [list $x $y] -buffer_name ${name}_ -net_name ${name}_net_
+  incr port_buffers
+}
+puts "port buffers added: $port_buffers"
 
 # The hold buffers' legalization left nets up to 65 ps over the slew limit.
 repair_electrical
