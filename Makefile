@@ -202,12 +202,12 @@ own-slvt-share: $(FINAL).odb
 	mkdir -p $(OWN)
 	$(OPENROAD) -python -exit scripts/slvt_share.py $< | tee $(OWN)/slvt_share.txt
 
-# The activity of the idle and full-load workloads comes from simulations of
-# the final netlist that the project does not run yet, so this check fails.
-own-idle-power: $(FINAL).odb
+# Idle and full-load activity from gate-level simulations of the final netlist
+own-idle-power: $(FINAL).odb $(FINAL).v
 	mkdir -p $(OWN)
-	$(OPENROAD) -python -exit scripts/idle_power.py $< $(OWN)/idle.saif $(OWN)/full.saif \
-		--spef $(FINAL).spef | tee $(OWN)/idle_power.txt
+	$(PYTHON) scripts/power_activity.py --netlist $(FINAL).v --work $(OWN)/power
+	$(OPENROAD) -python -exit scripts/idle_power.py $(FINAL).odb $(OWN)/power/idle.vcd $(OWN)/power/full.vcd \
+		--spef $(FINAL).spef --scope power_tb/dut | tee $(OWN)/idle_power.txt
 
 own-xcheck: $(FINAL).v
 	$(PYTHON) scripts/xcheck.py --netlist $< --out $(OWN)/xcheck
