@@ -38,15 +38,16 @@ paths are estimates.
 | setup slack at SS, both modes | >= 0 | +19.6 ps (func), +4.73 ns (shift) | R1, 6f673d3 |
 | hold slack at FF, both modes | >= 0 | -9.7 ps, 41 endpoints at the training table's data pins (open) | R1, 6f673d3 |
 | placed WNS before the first route | >= -44 ps | 0 (worst path +111.1 ps) | P2, 78da2d0 |
-| insertion delay, every flop and macro clock pin (SS) | 280 to 350 ps | 215.8 to 299.3 ps (open; `scripts/clock_regions.tcl`) | R1, 6f673d3 |
-| skew across regions and macros | 80 ps | 46.2 ps at SS, 29.3 ps at FF (`scripts/clock_regions.tcl`) | R1, 6f673d3 |
+| insertion delay, every flop and macro clock pin (SS) | 280 to 350 ps | 280.8 to 367.2 ps, renamed copy with signoff's extraction (open; `scripts/clock_regions.tcl`) | R1, 6f673d3 |
+| skew across regions and macros | 80 ps | 38.7 ps at SS on the renamed copy (`scripts/clock_regions.tcl`) | R1, 6f673d3 |
 | regional gate clock pins | within 130 ps | 50.4 ps at SS | R1, 6f673d3 |
 | flops outside the pass-through behind a clock gate | >= 85% | 94.9% (`scripts/gated_share.py`) | R1, 6f673d3 |
 | SLVT share of cells | <= 25% | 0% (`scripts/slvt_share.py`) | R1, 6f673d3 |
 | utilization at floorplan | 48% | 47.96% | R1, 6f673d3 |
 | static IR drop | 3% per rail | 0.69% (4.8 mV), renamed copy | R1, 6f673d3 |
 | power on the workload | | 43.4 mW, 32.0 mW of it macros, renamed copy | R1, 6f673d3 |
-| idle standard-cell power | <= 18% of full load | not measured (no activity files) | |
+| idle standard-cell power | <= 18% of full load | 11.1% (3.151 of 28.452 mW), renamed copy (`scripts/power_activity.py`, `scripts/idle_power.py`) | R1, 6f673d3 |
+| pass-through structure | two flops per bit | 513 of 513 bits, renamed copy (`scripts/passthrough_structure.py`) | R1, 6f673d3 |
 | DRC, LVS | clean | clean (0 markers beyond the stock ones) | R1, 6f673d3 |
 | router violations, overflow | 0 | 0, 0 | R1, 6f673d3 |
 | payload per superframe (T = 64, P = 32) | 3,906 | 3,906 (`+test=workload`) | R1, 6f673d3 |
@@ -106,15 +107,21 @@ placed database. Runs are repeatable at a fixed thread count (`THREADS`).
   gives new nets a `_net` suffix, but the flow has not been rebuilt since.
   Equivalence, RTL comparison, crossings, power and IR drop passed on a copy
   with the nets renamed.
-- The clock tree was balanced on the M5 wire estimate and came out about
-  60 ps faster once routed, so insertion at SS is 216 to 299 ps against 280 to
-  350 ps.
-- Hold at FF misses by up to 9.7 ps at the training table's data pins; the
-  hold ECO (`flow/scripts/eco_hold.tcl`) is written and not yet part of the
-  flow.
-- 219 delay-chain nets of the clock tree have no extracted parasitics; eight
-  ports meet logic with no buffer; the scan ports' budget entries were added
-  after R1.
-- The idle-to-full power ratio is not measured, and the own pass-through
-  structure script does not yet follow repair buffers towards scan SI pins.
+- Insertion delay at SS is 280.8 to 367.2 ps against 280 to 350 ps on R1's
+  renamed copy with complete parasitics (the flow's own SPEF lacked the delay
+  chain nets, which gave the earlier figure of 216 to 299 ps). Four branches
+  fed by long repeater nets are 12 to 25 ps late, because those nets are
+  routed round the macros at up to twice their estimated length
+  (runs/r1_clock_recheck.rst). A rebalance on the global routes did not
+  converge and is not in the flow.
+- Hold at FF missed by up to 9.7 ps at the training table's data pins in R1.
+  Global route repair now gives the table macros' clock pins 20 ps more hold
+  uncertainty, and the hold ECO runs as a stage (5_3_eco) that passes the
+  routed database on when nothing misses.
+- 219 delay-chain nets of R1's clock tree have no parasitics in its SPEF
+  (fixed by the routing stages' renaming); eight ports met logic with no
+  buffer (the global route stage now buffers them); the scan ports' budget
+  entries were added after R1.
+- Idle power and the pass-through structure were measured on R1's renamed
+  copy only, since R1's own netlist cannot be read by Icarus.
 - The reference model's credit loop is one cycle longer than the RTL's.
