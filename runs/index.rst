@@ -58,3 +58,13 @@ Hold is at FF once the tree is built. Area is standard cells and macros.
      - 196 (stopped)
      - 9,254
      - 47,303
+   * - :doc:`r2_flow_fixes`
+     - af1c984
+     - GDS
+     - +1.1 (flow's extraction)
+     - 0
+     - +5.7 (flow's extraction)
+     - 0
+     - 0 (router)
+     - 9,268
+     - 47,387

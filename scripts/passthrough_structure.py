@@ -15,6 +15,7 @@ WIDTH = 512
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 FLOP = re.compile(r"^(DFFH|SDFH)")
+LOCKUP = re.compile(r"^DLL")
 
 # two-input gates allowed once on the valid path, where the core reset clears valid
 GATES = {
@@ -277,7 +278,7 @@ class Graph:
         if pin == "SI" and FLOP.match(cell):
             self.check_scan_enable(label)
             return [f"{label}/{pin}"]
-        if not (BUFFER.match(cell) or INVERTER.match(cell)):
+        if not (BUFFER.match(cell) or INVERTER.match(cell) or self.is_lockup(label, pin)):
             return None
         loads = self.loads.get(self.single_output(label)[1], [])
         if not loads:
@@ -290,9 +291,14 @@ class Graph:
             ends += below
         return ends
 
+    # A lockup latch between two chain segments passes its D to the next scan-in pin.
+    def is_lockup(self, label, pin):
+        return pin == "D" and LOCKUP.match(self.cells[label]) and label.startswith("scan_lockup_")
+
     # first end below a load that is not a scan end
     def blocking_end(self, label, pin):
-        if label == "port" or not (BUFFER.match(self.cells[label]) or INVERTER.match(self.cells[label])):
+        if label == "port" or not (BUFFER.match(self.cells[label]) or INVERTER.match(self.cells[label])
+                                   or self.is_lockup(label, pin)):
             return f"{label}/{pin}"
         loads = self.loads.get(self.single_output(label)[1], [])
         blocked = [load for load in loads if self.scan_ends(*load) is None]

@@ -13,8 +13,9 @@ the SS corner, with ten SRAM macros.
 
 The design is **not signed off**. The first routed database (run R1) has been
 through every check of `signoff run`, group by group, and each miss stands in
-`signoff/pending` with its figure. The block is flat, so the sign-off timing is
-the flat timing of the whole design.
+`signoff/pending` with its figure. Run R2 rebuilt it with the fixes that R1
+called for and has been through the timing checks only. The block is flat,
+so the sign-off timing is the flat timing of the whole design.
 
 RTL freeze is declared at commit aeb1ba6, with the outline fixed at a core of
 127.98 um square (474 rows) inside a 132.30 um die, 17,503 um2. Later RTL
@@ -22,7 +23,7 @@ changes need a reason from a report, a review or a failing test. One has
 followed: commit 793fbaf takes the core reset out of the training staging
 register's clock gates, on the failing run `+test=core_reset`. Run R1 predates it.
 
-![Routed design (run R1)](runs/r1_final.png)
+![Routed design (run R2)](runs/r2_final.png)
 
 ## Targets and results
 
@@ -35,19 +36,19 @@ paths are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup slack at SS, both modes | >= 0 | +19.6 ps (func), +4.73 ns (shift) | R1, 6f673d3 |
-| hold slack at FF, both modes | >= 0 | -9.7 ps, 41 endpoints at the training table's data pins (open) | R1, 6f673d3 |
+| setup slack at SS, both modes | >= 0 | met (signoff slack); +1.1 ps in the flow's own analysis | R2, af1c984 |
+| hold slack at FF, both modes | >= 0 | -4.1 ps, 4 endpoints in func and 5 in shift at map_data inputs (open) | R2, af1c984 |
 | placed WNS before the first route | >= -44 ps | 0 (worst path +111.1 ps) | P2, 78da2d0 |
-| insertion delay, every flop and macro clock pin (SS) | 280 to 350 ps | 280.8 to 367.2 ps, renamed copy with signoff's extraction (open; `scripts/clock_regions.tcl`) | R1, 6f673d3 |
-| skew across regions and macros | 80 ps | 38.7 ps at SS on the renamed copy (`scripts/clock_regions.tcl`) | R1, 6f673d3 |
-| regional gate clock pins | within 130 ps | 50.4 ps at SS | R1, 6f673d3 |
+| insertion delay, every flop and macro clock pin (SS) | 280 to 350 ps | 280.4 to 366.8 ps (open; `scripts/clock_regions.tcl`) | R2, af1c984 |
+| skew across regions and macros | 80 ps | 41.0 ps at SS (`scripts/clock_regions.tcl`) | R2, af1c984 |
+| regional gate clock pins | within 130 ps | 82.1 ps at SS | R2, af1c984 |
 | flops outside the pass-through behind a clock gate | >= 85% | 94.9% (`scripts/gated_share.py`) | R1, 6f673d3 |
 | SLVT share of cells | <= 25% | 0% (`scripts/slvt_share.py`) | R1, 6f673d3 |
 | utilization at floorplan | 48% | 47.96% | R1, 6f673d3 |
 | static IR drop | 3% per rail | 0.69% (4.8 mV), renamed copy | R1, 6f673d3 |
 | power on the workload | | 43.4 mW, 32.0 mW of it macros, renamed copy | R1, 6f673d3 |
-| idle standard-cell power | <= 18% of full load | 11.1% (3.151 of 28.452 mW), renamed copy (`scripts/power_activity.py`, `scripts/idle_power.py`) | R1, 6f673d3 |
-| pass-through structure | two flops per bit | 513 of 513 bits, renamed copy (`scripts/passthrough_structure.py`) | R1, 6f673d3 |
+| idle standard-cell power | <= 18% of full load | 11.1% (3.199 of 28.741 mW; `scripts/power_activity.py`, `scripts/idle_power.py`) | R2, af1c984 |
+| pass-through structure | two flops per bit | 513 of 513 bits (`scripts/passthrough_structure.py`) | R2, af1c984 |
 | DRC, LVS | clean | clean (0 markers beyond the stock ones) | R1, 6f673d3 |
 | router violations, overflow | 0 | 0, 0 | R1, 6f673d3 |
 | payload per superframe (T = 64, P = 32) | 3,906 | 3,906 (`+test=workload`) | R1, 6f673d3 |
@@ -114,14 +115,18 @@ placed database. Runs are repeatable at a fixed thread count (`THREADS`).
   routed round the macros at up to twice their estimated length
   (runs/r1_clock_recheck.rst). A rebalance on the global routes did not
   converge and is not in the flow.
-- Hold at FF missed by up to 9.7 ps at the training table's data pins in R1.
-  Global route repair now gives the table macros' clock pins 20 ps more hold
-  uncertainty, and the hold ECO runs as a stage (5_3_eco) that passes the
-  routed database on when nothing misses.
+- Run R2 (commit af1c984, built in a working folder, not from a clean
+  checkout) has only `signoff run --only slack,parasitics,electrical` and the
+  own clock, idle power and pass-through checks behind it. Hold at FF misses
+  by 4.1 ps at four map_data input paths, which the flow's own analysis reads
+  10 ps easier, so the hold ECO stage found nothing to mend. R1's misses at
+  the training table are gone (global route repair now gives the table
+  macros' clock pins 20 ps more hold uncertainty).
 - 219 delay-chain nets of R1's clock tree have no parasitics in its SPEF
   (fixed by the routing stages' renaming); eight ports met logic with no
   buffer (the global route stage now buffers them); the scan ports' budget
   entries were added after R1.
-- Idle power and the pass-through structure were measured on R1's renamed
-  copy only, since R1's own netlist cannot be read by Icarus.
+- The pass-through structure script counts lockup latches named
+  `scan_lockup_*` as scan ends since R2; its pytest has no case for a lockup
+  latch yet.
 - The reference model's credit loop is one cycle longer than the RTL's.
