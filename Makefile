@@ -151,6 +151,7 @@ model-test:
 
 # The pass-through structure check on a small netlist and on copies with one defect each
 passthrough-test:
+	mkdir -p build/test
 	$(PYTHON) -m pytest tests/passthrough -q -p no:cacheprovider --basetemp=build/test/passthrough
 
 bench:
