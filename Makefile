@@ -184,7 +184,7 @@ signoff-tool:
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/pif
 
 own-checks: own-clock-regions own-gated-share own-slvt-share own-idle-power \
-	own-xcheck own-passthrough own-scan-shift own-probe-shares
+	own-xcheck own-passthrough own-scan-shift own-probe-shares own-views
 
 own-clock-regions: $(FINAL).odb
 	mkdir -p $(OWN)
@@ -217,6 +217,12 @@ own-idle-power: $(FINAL).odb $(FINAL).v
 own-probe-shares: $(FINAL).odb
 	mkdir -p $(OWN)
 	$(OPENROAD) -python -exit tests/shares/probe_shares.py $< $(OWN)/probe_shares | tee $(OWN)/probe_shares.txt
+
+# The view check on the hand-off views, then on copies with one view made bad on purpose
+own-views: views
+	mkdir -p $(OWN)
+	$(PYTHON) scripts/check_views.py $(VIEWS) | tee $(OWN)/views.txt
+	PIF_VIEWS=$(abspath $(VIEWS)) $(PYTHON) -m pytest tests/views -q -p no:cacheprovider --basetemp=$(OWN)/views_test
 
 own-xcheck: $(FINAL).v
 	$(PYTHON) scripts/xcheck.py --netlist $< --out $(OWN)/xcheck

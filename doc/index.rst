@@ -6,4 +6,5 @@ Imandra-PIF
 
    specification
    interface
+   integration
    design_review

@@ -50,8 +50,9 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def
 		|| { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
 
 # Views
-# Each corner is written in a session of its own, after the one that writes
-# the constraints, the abstract and the netlist.
+# The common session writes the abstract and the netlist, and each mode its
+# constraints. Each corner's timing model and parasitics are written in a
+# session of its own, from the func constraints.
 VIEWS = $(FLOW_BUILD)/views
 
 define run_view
@@ -61,10 +62,13 @@ define run_view
 		|| { tail -20 $(FLOW_BUILD)/logs/views_$(1).log; exit 1; }
 endef
 
-views: $(VIEWS)/pif_slow.lib $(VIEWS)/pif_fast.lib
+views: $(VIEWS)/pif.lef $(VIEWS)/pif_shift.sdc $(VIEWS)/pif_slow.lib $(VIEWS)/pif_fast.lib
 
-$(VIEWS)/pif.sdc: $(FLOW_BUILD)/6_final.odb flow/scripts/views.tcl $(SDC_FILE)
+$(VIEWS)/pif.lef: $(FLOW_BUILD)/6_final.odb flow/scripts/views.tcl
 	$(call run_view,common)
-$(VIEWS)/pif_model.sdc $(VIEWS)/pif.lef $(VIEWS)/pif.v: $(VIEWS)/pif.sdc ;
-$(VIEWS)/pif_%.lib: $(VIEWS)/pif_model.sdc
+$(VIEWS)/pif.v: $(VIEWS)/pif.lef ;
+$(VIEWS)/pif_func.sdc $(VIEWS)/pif_shift.sdc: $(VIEWS)/pif_%.sdc: $(FLOW_BUILD)/6_final.odb flow/scripts/views.tcl $(SDC_FILE)
+	$(call run_view,$*)
+$(VIEWS)/pif_model.sdc: $(VIEWS)/pif_func.sdc ;
+$(VIEWS)/pif_slow.lib $(VIEWS)/pif_fast.lib: $(VIEWS)/pif_%.lib: $(VIEWS)/pif_model.sdc
 	$(call run_view,$*)

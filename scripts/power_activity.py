@@ -10,7 +10,7 @@ import time
 
 from scan_shift_sim import MACRO_MODELS, PROJECT, ScanError, cell_models, physical_cells
 
-TESTBENCH = os.path.join(PROJECT, "tests", "power", "power_tb.sv")
+TESTBENCH = os.path.join(PROJECT, "tests", "cases", "power", "power_tb.sv")
 WORKLOADS = ("idle", "full")
 CORE_PERIOD_PS = 889
 FRAME_CYCLES = 256

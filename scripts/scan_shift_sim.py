@@ -16,7 +16,7 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 LIBERTY_DIR = os.path.join(FLOW_HOME, "platforms", "asap7", "lib", "NLDM")
 LIBERTY_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 LIBERTY_FLAVORS = ["RVT", "LVT", "SLVT"]
-TESTBENCH = os.path.join(PROJECT, "tests", "scan", "scan_shift_tb.sv")
+TESTBENCH = os.path.join(PROJECT, "tests", "cases", "scan", "scan_shift_tb.sv")
 MACRO_MODELS = sorted(glob.glob(os.path.join(PROJECT, "macros", "*.sv")))
 PREAMBLE = 16
 

@@ -10,7 +10,7 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-HARNESS = ROOT / "tests" / "xcheck"
+HARNESS = ROOT / "tests" / "cases" / "xcheck"
 FLOW_HOME = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 LIBERTY = FLOW_HOME / "platforms" / "asap7" / "lib" / "NLDM"
 OUTPUTS = ["map_credit", "map_active", "psh_sof", "psh_active", "fec_valid", "apb_pready", "apb_pslverr"]

@@ -1,0 +1,471 @@
+Imandra-PIF Integration Notes
+=============================
+
+Imandra-PIF (cell ``pif``) is a flat hard block, 132.30 um square, with its
+ten SRAM macros inside. The chip places it between the mapper on its north
+edge and the pulse shaper on its south edge, with the receive DSP to the west,
+the host-side FEC to the east and the APB bus near the north-east corner. It
+takes ``core_clk`` from the chip tree at the middle of its north edge and
+``pclk`` at the top of its east edge, and routes its own signals on M2 to M7.
+
+These notes collect what the chip needs to place, clock, supply, program and
+test the block. What is seen at the ports and registers is specified in the
+Imandra-PIF Interface, and how the block works in the Imandra-PIF
+Specification. We point to their sections rather than repeat them. Figures
+come from run R3 (commit 381f4ab), whose final database passes ``signoff run``
+but misses the insertion-delay target (see Open items). They will be replaced
+by the figures of the release run.
+
+Core clock
+----------
+
+``core_clk`` enters on M7 at x = 66.90 um on the north edge, next to
+``core_rst_n``. Its only load inside is the trunk's root buffer, a
+``BUFx16f_ASAP7_75t_L`` placed 3 um below the pin, so the pin presents 2.5 fF
+at SS and 3.0 fF at FF. The chip tree should treat the pin like the clock pin
+of a large macro with a known insertion delay. The Liberty models carry that
+delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising
+edge, 290.1 and 345.7 ps at SS, 171.1 and 226.0 ps at FF, run R3), and
+sign-off puts the mean clock arrival at the registers at 321.0 ps at SS and
+200.0 ps at FF.
+
+Every port budget is taken from that mean arrival at the port registers (see
+Port budgets). The chip must therefore balance the block's registers, not its
+clock pin, against the registers of the mapper, the pulse shaper, the receive
+DSP and the FEC. The specification's window of 280 to 350 ps was chosen to
+match the mapper and the pulse shaper, so a chip tree that clocks those blocks'
+registers about 320 ps after this pin keeps the budgets as they were derived.
+
+Trunk as built
+~~~~~~~~~~~~~~
+
+The plan is in the Imandra-PIF Specification, section Clocks. In run R3 the
+tree stage built it as follows, with every clock buffer and gate in LVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Cell
+     - Place (um)
+     - Drives
+   * - ``clock_root``
+     - 66.9, 129.2
+     - The split buffer
+   * - ``clock_split``
+     - 66.9, 91.9
+     - The three regional gates and the ungated tap
+   * - ``u_lane0_gate``, ``u_lane1_gate``
+     - 33.8, 60.3 and 97.4, 59.3
+     - A lane buffer beside each gate, which feeds the lane's branches and
+       one ``BUFx24`` for each of its four regfiles
+   * - ``u_table_gate``
+     - 51.7, 87.6
+     - ``clock_tables``, which feeds one ``BUFx24`` for each table macro
+   * - ``clock_tap_ungated``
+     - 65.7, 110.0
+     - The pass-through strips, the other ungated flops in a north and a
+       south group, and the fine clock gates through ``clock_ungated_gates``
+
+The lane branches are the lane's flops on either side of its buffer column
+(inner toward the centre, outer toward the edge), each side in three bands
+(south, middle, north). A branch whose root is more than 60 um from its tap
+gets a repeater half way. The tree builder then makes the subtree under each
+branch root, and chains of ``BUFx4``, ``BUFx5`` and ``BUFx3`` cells (206 in
+run R3) centre each branch in the 280 to 350 ps window on the tree stage's M5
+wire estimate.
+
+.. figure:: pif_layout.png
+
+   Run R3 after the clock tree stage. Registers and buffer macros of lane 0
+   (green) and lane 1 (yellow), registers of the ungated control (magenta)
+   and the pass-through strips (dark magenta), the table macros (red), and
+   the trunk of both clocks (cyan) from each port through the taps to the
+   branch roots.
+
+The tables below are the clock check's figures on the routed database with
+its extracted parasitics. Early is the earliest early arrival at the
+branch's sinks and late the latest late arrival, both with the 5% derates,
+and the gate pin is the late arrival at the regional gate's clock pin. The
+``core_clk`` rows come from ``func`` and the ``pclk`` rows from ``shift``.
+They are regenerated from the check's report with
+``python3 scripts/clock_table.py build/signoff/own/clock_regions.txt --run
+NAME --out doc/clock_table.inc``.
+
+.. include:: clock_table.inc
+
+The skew and the gate pins meet their targets at both corners. The insertion
+window is missed at SS by the two outer north lane branches, whose repeater
+nets the router takes round the north end of the buffer column, and by a few
+branches that end less than 7 ps over 350 ps, among them the two table
+staging words whose flops lie on both sides of lane 0's column.
+
+pclk and test_clk
+~~~~~~~~~~~~~~~~~
+
+``pclk`` enters on M6 at y = 130.19 um on the east edge. Its root buffer sits
+beside the pin and a tap at the centroid of its 93 sinks feeds one branch for
+the flops and one for the two fine gates. The tree is built to the same
+window as ``core_clk``, and sign-off puts its mean arrival at 314.9 ps at SS
+and 184.6 ps at FF. In ``func`` the two clocks are asynchronous, and every
+path between them is bounded in the constraints with its reason, so the chip
+needs no phase relation between them.
+
+In ``shift`` one 100 MHz test clock (``test_clk``) drives both ports. The
+constraints define it on both pins with no skew between them, so the chip's
+test clock must reach the two pins together. The scan chains cross between
+the two trees at two lockup latches only (see Scan), but the effect of a skew
+between the two pins has not been analysed.
+
+Pins
+----
+
+All 2,168 signal pins sit on the die edge, 0.4 um deep. North and south pins
+alternate between M5 and M7, west and east pins between M4 and M6. Positions
+are pin centres from the die's south-west corner, along x on the north and
+south edges and along y on the west and east edges, read from the final
+database of run R3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 12 18 26
+
+   * - Edge
+     - Ports
+     - Layers
+     - Position (um)
+     - Order
+   * - North
+     - ``map_data[255:0]``
+     - M5, M7
+     - 2.12 to 63.82
+     - Bit 0 at the west end
+   * - North
+     - ``map_valid[0]``, ``map_credit[0]``, ``map_active[0]``
+     - M5, M7
+     - 64.04 to 64.52
+     - West to east
+   * - North
+     - ``core_rst_n``, ``core_clk``
+     - M5, M7
+     - 65.39, 66.90
+     - West to east
+   * - North
+     - ``map_active[1]``, ``map_credit[1]``, ``map_valid[1]``
+     - M5, M7
+     - 67.79 to 68.27
+     - West to east
+   * - North
+     - ``map_data[511:256]``
+     - M5, M7
+     - 68.50 to 130.19
+     - Bit 511 at the west end
+   * - South
+     - ``scan_en``, ``scan_in[7:0]``
+     - M5, M7
+     - 2.32, then 3.02 to 7.64
+     - Bit 0 at the west end
+   * - South
+     - ``psh_data[255:0]``, ``psh_active[0]``
+     - M5, M7
+     - 8.12 to 65.53
+     - Bit 0 at the west end
+   * - South
+     - ``psh_sof``
+     - M5
+     - 66.16
+     -
+   * - South
+     - ``psh_active[1]``, ``psh_data[511:256]``
+     - M5, M7
+     - 66.78 to 124.19
+     - Bit 511 at the west end, bit 256 at the east end
+   * - South
+     - ``scan_out[7:0]``
+     - M5, M7
+     - 124.67 to 129.94
+     - Bit 0 at the west end
+   * - West
+     - ``rx_data[511:0]``, ``rx_valid``
+     - M4, M6
+     - 2.12 to 105.18
+     - Bit 0 at the south end, valid last
+   * - East
+     - ``fec_data[511:0]``, ``fec_valid``
+     - M4, M6
+     - 2.12 to 105.18
+     - Each bit level with its ``rx_data`` bit
+   * - East
+     - ``apb_prdata``, ``apb_pprot``, ``apb_pstrb``, ``apb_pwdata``,
+       ``apb_paddr``
+     - M4, M6
+     - 106.43 to 128.32
+     - South to north in that order, each bus with its top bit at the south
+       end
+   * - East
+     - ``apb_pslverr``, ``apb_pready``, ``apb_pwrite``, ``apb_penable``,
+       ``apb_psel``, ``presetn``, ``pclk``
+     - M4, M6
+     - 128.59 to 130.19
+     - South to north
+
+The mapper and pulse shaper pins of each lane take the half of the edge above
+or below that lane, and the pass-through crosses the block at one height per
+bit, so the neighbours can meet them with straight buses.
+
+Port budgets
+~~~~~~~~~~~~
+
+In ``func`` the budgets are those of the Imandra-PIF Interface, section Port
+timing, held in the constraints and in the specification's locked limits,
+with the driving cell and load given there. In ``shift`` the neighbours shift
+on the same test clock, so the functional figures are kept against
+``test_clk``. The scan ports, which the Interface does not budget, are timed
+as follows. Every minimum is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``scan_in``, ``scan_out``
+     - ``func``
+     - ``core_clk``
+     - 400 ps
+     - 400 ps
+   * - ``scan_in``, ``scan_out``
+     - ``shift``
+     - ``test_clk``
+     - 2.0 ns
+     - 2.0 ns
+
+The source constraints (``flow/pif.sdc``) find the reference register for
+each budget when they are read, through a procedure of the sign-off
+installation. The written constraints in the views have it resolved to plain
+reference pins and need nothing else.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 22 54
+
+   * - Reset
+     - Clock
+     - Pin
+     - Rules
+   * - ``core_rst_n``
+     - ``core_clk``
+     - North, 65.39 um
+     - Imandra-PIF Interface, sections Resets and Core reset
+   * - ``presetn``
+     - ``pclk``
+     - East, 129.90 um
+     - Imandra-PIF Interface, sections Resets and APB reset
+
+Both resets are asserted asynchronously and released through synchronizers
+inside the block, so the chip's reset controller can drive them without
+synchronizing to either clock. The minimum length of each, the clocks that
+must run meanwhile, and the outcome of an APB access when only one side is
+reset are given in the Interface, section Resets, with the derivation of the
+length in the Specification, section Resets. The two resets may come in any
+order, and the tables keep their contents through both. In the constraints
+the reset pins are bounded by one core period to their synchronizers and
+have no hold check. In ``shift`` the tester holds both high.
+
+Programming
+-----------
+
+After both resets the block sends a superframe marker every 256 cycles but
+carries nothing, since no lane is enabled. Software loads the tables, sets
+the frame and enables the lanes. The rules for each step are in the
+Imandra-PIF Interface, sections Registers, Table access, Configuration
+changes and Lane enable. For example, with the defaults (T = 64, P = 32,
+TRAIN_BASE = 0) the sequence is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - Step
+     - Access
+     - Note
+   * - 1
+     - Read ID (0x000)
+     - Returns 0x5049_4601. An error here means that the core is still in
+       reset.
+   * - 2
+     - Write TRAINING_TABLE rows 0 to 3, words 0 to 7 (0x800 to 0x87C)
+     - T/16 rows are read from TRAIN_BASE on. Word 7 of each row goes last
+       and ends when the row is written.
+   * - 3
+     - Write PILOT_TABLE entries 0 to 125 (0x400 to 0x5F4)
+     - One entry per pilot in the superframe, with all four strobes
+   * - 4
+     - Write FRAME_T, FRAME_P and TRAIN_BASE if they differ from their
+       reset values, and INIT_CREDITS if the mapper needs other than 6
+     - Pending values, changing nothing yet
+   * - 5
+     - Write CTRL = 0x0000_0100 (COMMIT), then read CTRL until COMMIT is 0
+     - The active set changes at the next superframe. ACTIVE_FRAME then
+       reads 0x0020_0040.
+   * - 6
+     - Write CTRL = 0x0000_0003
+     - Both lanes start at the next superframe boundary (600G).
+
+The 300G setting enables one lane only (CTRL = 0x0000_0001 for lane 0 or
+0x0000_0002 for lane 1). The other lane's gate stays closed, its half of
+``psh_data`` carries zeros and its ``psh_active`` bit stays low. Going from
+600G to 300G in traffic is one write of CTRL with the lane's bit cleared. The
+lane stops at the next boundary, ``map_active`` falls four cycles before it,
+and the other lane carries on untouched. To change T or P later, software
+writes the pending registers and commits again, as in step 5. Table entries
+may also be rewritten in traffic, with the outcome given in the Interface,
+section Table access.
+
+Scan
+----
+
+The 5,047 scan flops (all flops but the four of the reset synchronizers) form
+eight chains, stitched in order of location. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``. In run R3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Starts and ends in
+     - Lockup latches
+   * - 0
+     - 631
+     - West pass-through strip
+     - none
+   * - 1 to 3
+     - 631 each
+     - Lane 0
+     - none
+   * - 4 to 6
+     - 631 each
+     - Lane 1
+     - none
+   * - 7
+     - 630
+     - East pass-through strip
+     - ``scan_lockup_7_0`` (east strip to APB slave) and
+       ``scan_lockup_7_1`` (APB slave to lane 1)
+
+To shift, the tester holds ``scan_en`` high and both resets high, and drives
+``test_clk`` into ``core_clk`` and ``pclk``. ``scan_en`` opens every clock
+gate through its test enable and holds every SRAM write and chip enable off.
+Each lockup latch is a ``DLLx1`` clocked by the tree of the flop before it.
+The project's scan shift simulation passes a pattern through every chain of
+the final netlist (1,326 shift cycles). Only ``func`` and ``shift`` are
+constrained, so capture clocking is left to the chip's test plan.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS (0.63 V at SS). Its pins are the
+horizontal M6 straps of its grid, 24 per net, each 0.288 um wide and running
+from x = 2.16 to 130.14 um. They repeat every 5.4 um, with VSS centred at
+y = 2.673 + 5.4k um and VDD at y = 3.057 + 5.4k um (k = 0 to 23). Under them
+are vertical M5 straps on the same pitch, M1 and M2 rails on the cell rows,
+and the macros' M4 stripes joined to the M5 straps that cross them.
+
+Sign-off computes the static drop with ideal supplies at the 24 M6 pin shapes
+of each net, at the power of the workload run, and finds 4.04 mV, which is
+0.58% of the 0.7 V supply that it works at, against the specification's 3%
+per rail. The drop of the chip's grid down to those pins adds to this
+figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 12 32
+
+   * - Workload
+     - Measured by
+     - Corner
+     - Power (run R3)
+   * - Testbench workload run, both lanes at full rate
+     - Sign-off's power check
+     - TT
+     - 43.49 mW, of which macros 32.0 mW, standard cells 11.49 mW (clock
+       1.95, sequential 3.16, combinational 6.37)
+   * - Full load, both lanes and random pass-through data every cycle
+     - ``scripts/idle_power.py``
+     - SS
+     - 28.88 mW of standard cells
+   * - Idle, both lanes off and the pass-through idle
+     - ``scripts/idle_power.py``
+     - SS
+     - 3.20 mW of standard cells (11.1% of full load)
+
+The 300G setting has not been measured. The macro power rests on the
+budgeted figures in the specification's limits and on the macros'
+typical-only views, so it is an estimate, and so is the drop that it feeds.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/flow/views`` from the
+final database, and ``make gds`` the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - View
+     - File
+     - Contents
+   * - Abstract
+     - ``pif.lef``
+     - Size, pins, supply pins and an obstruction over the whole die on M1
+       to M7
+   * - Netlist
+     - ``pif.v``
+     - Final netlist without tap and filler cells
+   * - Constraints
+     - ``pif_func.sdc``, ``pif_shift.sdc``
+     - One file per mode, with the port budgets resolved to reference pins.
+       ``pif_model.sdc`` is the ``func`` file without driving cells on the
+       clock ports, from which the timing models are written.
+   * - Timing models
+     - ``pif_slow.lib``, ``pif_fast.lib``
+     - ``func`` at SS (0.63 V, 100 C) and at FF (0.77 V, 0 C), each written
+       in a session of its own corner
+   * - Parasitics
+     - ``pif_slow.spef``, ``pif_fast.spef``
+     - The same extraction, since the kit has one set of extraction rules
+   * - Layout
+     - ``build/flow/6_final.gds``
+     - The macros are empty cells, since the kit has no layout for them
+
+Run R3's views predate the per-mode constraints and hold one ``pif.sdc`` for
+``func``.
+
+The kit has only typical views of the three SRAM macros, so every figure that
+passes through a macro rests on them and is an estimate. These are the
+timing of every path to and from a macro at SS and at FF (their typical
+delays derated by 10% either way, see the Specification, section Budgets),
+the macro power, and the static drop.
+
+Open items
+----------
+
+* The insertion delay at SS is 284.1 to 374.3 ps against 280 to 350 ps
+  (run R3), so the block is not signed off on that target. Skew and the gate
+  pins are within their limits.
+* Hold at FF is met by 3.7 ps, and the hold ECO stage cannot yet mend a later
+  database that needs it.
+* The abstract obstructs M7 over the whole die, including above the M6
+  supply pins, so a chip grid on higher layers cannot reach the pins through
+  it as written. This has not been tried at the chip level.
+* The static drop assumes ideal supplies at the M6 pins.
+* Skew between the two clock pins in ``shift``, and capture clocking, are not
+  analysed.
+* Power in the 300G setting has not been measured.

@@ -9,29 +9,38 @@ cycle to the pulse shaper on its south edge. A 512-bit bus from the receive
 DSP crosses the block from west to east in exactly two flop stages. An APB4
 slave on its own clock holds the configuration, the status and the two
 sequence tables. The block is built flat in ASAP7 at 1,125 MHz (888.9 ps) at
-the SS corner, with ten SRAM macros.
+the SS corner, with ten SRAM macros, and handed to the chip as a 132.30 um
+square hard block (see the Imandra-PIF Integration Notes in `doc/`).
 
-`signoff run` passes on run R3: **SIGNOFF PASS pif: 28 passed** (both modes,
-SS, TT and FF, extracted parasitics). R3 is one `make signoff` from a clean
-checkout of commit 381f4ab, synthesis to GDS, views, sign-off and the
-project's own checks, in 89.8 minutes at eight threads. Its first sign-off
-pass failed only the `signoff/pending` rows that had nothing left to fail;
-with them removed (commit 8501cea) the same target ran again on the
-unchanged database and gave the pass. One target of the specification is
-still missed, and the project's own check of it fails, so `make signoff`
-exits with an error: the insertion delay at SS is 284.1 to 374.3 ps against
-280 to 350 ps (see Open items and `signoff/pending`). The block is flat, so
-the sign-off timing is the flat timing of the whole design.
+![Clock trunk and regions (run R3)](doc/pif_layout.png)
+
+Run R3 after the clock tree stage: registers of lane 0 (green), lane 1
+(yellow), the ungated control (magenta) and the pass-through strips (dark
+magenta), the eight buffer macros in their lanes' colours, the table macros
+(red), and the trunk of both clocks (cyan). Drawn by `flow/scripts/image.tcl`
+with `IMAGE_MODE=trunk`.
+
+## Targets and results
+
+The figures come from run R3, one `make signoff` from a clean checkout of
+commit 381f4ab, synthesis to GDS, views, sign-off and the project's own
+checks, in 89.8 minutes at eight threads. `signoff run` passes on it:
+**SIGNOFF PASS pif: 28 passed** (both modes, SS, TT and FF, extracted
+parasitics). Its first sign-off pass failed only the `signoff/pending` rows
+that had nothing left to fail; with them removed (commit 8501cea) the same
+target ran again on the unchanged database and gave the pass. One target of
+the specification is still missed, and the project's own check of it fails,
+so `make signoff` exits with an error and the block is not signed off: the
+insertion delay at SS is 284.1 to 374.3 ps against 280 to 350 ps (see Open
+items and `signoff/pending`). Every other target in the table below is met.
+The block is flat, so the sign-off timing is the flat timing of the whole
+design.
 
 RTL freeze is declared at commit aeb1ba6, with the outline fixed at a core of
 127.98 um square (474 rows) inside a 132.30 um die, 17,503 um2. Later RTL
 changes need a reason from a report, a review or a failing test. One has
 followed: commit 793fbaf takes the core reset out of the training staging
 register's clock gates, on the failing run `+test=core_reset`.
-
-![Routed design (run R3)](runs/r3_final.png)
-
-## Targets and results
 
 Figures from run R3 come from `signoff run` on its final database (its
 report and `runs/signoff.csv`), or from the project's own scripts named in
@@ -67,6 +76,31 @@ and that power are estimates.
 The SDC sets no `set_max_transition -clock_path`, so the project has no own
 check of clock pin slew; sign-off's electrical check covers the slew limits.
 
+## Open items
+
+- Insertion delay at SS (run R3): 284.1 to 374.3 ps against 280 to 350 ps.
+  The outer north branch of each lane is fed by a repeater net that the
+  router takes round the macros, and ends at 374.3 and 371.5 ps; nine more
+  branches end 0.4 to 6.6 ps over 350 ps. Each branch spans 41.8 to 71.4 ps
+  from its earliest early to its latest late arrival against the 70 ps
+  window, and the routed branches sit 2.3 ps earlier to 29.6 ps later than
+  the tree stage's estimate, on which it centres them. The two table
+  staging gates drive flops on both sides of lane 0's macro column, which
+  makes their branches about as wide as the window. A rebalance on global
+  routes (after R1) and repeaters placed at the macro channels (after R3)
+  were tried and are not in the flow (runs/r1_clock_recheck.rst,
+  runs/r3_signoff.rst).
+- Hold at FF is met by 3.7 ps. The hold ECO stage, tried on R2's routed
+  database with 19 endpoints, left 230 router violations after a retry and
+  stopped, so a later database that needs it cannot yet be mended by it.
+- Static IR drop is computed with ideal supplies at the block's 24 M6 pin
+  shapes per rail; the chip's bumps are not known here.
+- sign-off's DRC ran on 40 of the die's 196 windows (its default draw).
+- The surviving mutant, `u_control.state[0]` stuck at 0 in the accept term,
+  shows only if a request is still held when a core reset ends, which no
+  bench run produces.
+- The reference model's credit loop is one cycle longer than the RTL's.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -75,9 +109,10 @@ check of clock pin slew; sign-off's electrical check covers the slew limits.
 | `macros/` | the project's behavioural models of the three SRAM macros, written from their LEF pins |
 | `tb/` | the self-checking testbench (`pif_tb`, eleven runs) and its open items |
 | `model/` | the Python reference model of the symbol stream and its tests |
-| `doc/` | the specification, the interface (ports and registers) and the design review |
+| `doc/` | the specification, the interface (ports and registers), the integration notes and the design review |
 | `flow/` | ORFS synthesis settings, the constraints (`pif.sdc`, modes `func` and `shift`) and the own layout stages |
-| `scripts/` | own checks: floorplan, scan shift, clock regions, four-state reset check, pass-through structure, gated share, SLVT share, idle power |
+| `scripts/` | own checks: floorplan, scan shift, clock regions, four-state reset check, pass-through structure, gated share, SLVT share, idle power; the clock table of the integration notes |
+| `tests/` | tests of the own checks, with their testbenches and cell models in `tests/cases/` |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `runs/` | the table of runs, a record of each run that decided something, and the layout pictures |
 
@@ -107,37 +142,22 @@ folder.
 check fails. It also runs `tests/shares/probe_shares.py`, which writes two
 copies of the final database made bad on purpose (30% of the cells swapped to
 SLVT; 15% of the gated flops moved onto the clock port's net) and needs the
-SLVT and gated-share checks to fail on them. The views (`build/flow/views`) are the abstract LEF, the final
-netlist, the SDC, a model SDC without a driving cell on the clock ports, and
-a Liberty model and SPEF for SS and for FF, each corner written in a session
-of its own.
+SLVT and gated-share checks to fail on them.
+
+The views (`build/flow/views`) are the abstract LEF, the final netlist,
+stand-alone constraints for each mode (`pif_func.sdc`, `pif_shift.sdc`), a
+model SDC without a driving cell on the clock ports, and a Liberty model and
+SPEF for SS and for FF, each corner written in a session of its own.
+`scripts/check_views.py` (`make own-views`, part of `make signoff`) holds
+them to each other: the same ports in the LEF, the netlist and both Liberty
+files, a timing arc for every data port, and each SDC read on the netlist and
+SPEF without a message. Its tests in `tests/views` need it to fail on copies
+with a port dropped from the LEF, a port's arcs dropped from the Liberty, an
+SDC naming a missing object, and a missing SPEF. Read by OpenSTA in `shift`,
+the flops behind clock gates are left untimed, since OpenSTA passes no rising
+edge through a gate whose SE is held at 1; `signoff run` times them.
 
 `make test` runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`,
 the four-state reset check on the RTL, the flow through global placement with
 its constraint, supply and floorplan checks, and `signoff run --early` on the
 placed database. Runs are repeatable at a fixed thread count (`THREADS`).
-
-## Open items
-
-- Insertion delay at SS (run R3): 284.1 to 374.3 ps against 280 to 350 ps.
-  The outer north branch of each lane is fed by a repeater net that the
-  router takes round the macros, and ends at 374.3 and 371.5 ps; nine more
-  branches end 0.4 to 6.6 ps over 350 ps. Each branch spans 41.8 to 71.4 ps
-  from its earliest early to its latest late arrival against the 70 ps
-  window, and the routed branches sit 2.3 ps earlier to 29.6 ps later than
-  the tree stage's estimate, on which it centres them. The two table
-  staging gates drive flops on both sides of lane 0's macro column, which
-  makes their branches about as wide as the window. A rebalance on global
-  routes (after R1) and repeaters placed at the macro channels (after R3)
-  were tried and are not in the flow (runs/r1_clock_recheck.rst,
-  runs/r3_signoff.rst).
-- Hold at FF is met by 3.7 ps. The hold ECO stage, tried on R2's routed
-  database with 19 endpoints, left 230 router violations after a retry and
-  stopped, so a later database that needs it cannot yet be mended by it.
-- Static IR drop is computed with ideal supplies at the block's 24 M6 pin
-  shapes per rail; the chip's bumps are not known here.
-- sign-off's DRC ran on 40 of the die's 196 windows (its default draw).
-- The surviving mutant, `u_control.state[0]` stuck at 0 in the accept term,
-  shows only if a request is still held when a core reset ends, which no
-  bench run produces.
-- The reference model's credit loop is one cycle longer than the RTL's.
