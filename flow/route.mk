@@ -6,7 +6,11 @@ $(STAMPS)/global_route.sha: flow/scripts/global_route.tcl flow/scripts/corners.t
 	$(call write_stamp)
 $(STAMPS)/detail_route.sha: flow/scripts/detail_route.tcl $(STAMPS)/global_route.sha FORCE
 	$(call write_stamp)
-$(STAMPS)/eco_hold.sha: flow/scripts/eco_hold.tcl $(STAMPS)/detail_route.sha FORCE
+$(STAMPS)/clock_eco_1.sha: flow/scripts/clock_eco.tcl flow/scripts/eco_route.tcl $(STAMPS)/detail_route.sha FORCE
+	$(call write_stamp)
+$(STAMPS)/clock_eco_2.sha: $(STAMPS)/clock_eco_1.sha FORCE
+	$(call write_stamp)
+$(STAMPS)/eco_hold.sha: flow/scripts/eco_hold.tcl flow/scripts/eco_route.tcl $(STAMPS)/clock_eco_2.sha FORCE
 	$(call write_stamp)
 $(STAMPS)/final.sha: flow/scripts/final.tcl $(STAMPS)/eco_hold.sha FORCE
 	$(call write_stamp)
@@ -15,11 +19,26 @@ $(FLOW_BUILD)/5_1_grt.odb: $(STAMPS)/global_route.sha | $(FLOW_BUILD)/4_cts.odb
 	$(call run_stage,global_route)
 $(FLOW_BUILD)/5_2_route.odb: $(STAMPS)/detail_route.sha | $(FLOW_BUILD)/5_1_grt.odb
 	$(call run_stage,detail_route)
-$(FLOW_BUILD)/5_3_eco.odb: $(STAMPS)/eco_hold.sha | $(FLOW_BUILD)/5_2_route.odb
+# The clock latency ECO runs twice: the second pass mends what the routing of
+# the first one moved, and passes the database on if nothing is off.
+$(FLOW_BUILD)/5_2_clock_1.odb: $(STAMPS)/clock_eco_1.sha | $(FLOW_BUILD)/5_2_route.odb
+	$(call run_clock_eco,5_2_route,5_2_clock_1)
+$(FLOW_BUILD)/5_2_clock.odb: $(STAMPS)/clock_eco_2.sha | $(FLOW_BUILD)/5_2_clock_1.odb
+	$(call run_clock_eco,5_2_clock_1,5_2_clock)
+$(FLOW_BUILD)/5_3_eco.odb: $(STAMPS)/eco_hold.sha | $(FLOW_BUILD)/5_2_clock.odb
 	$(call run_stage,eco_hold)
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/final.sha | $(FLOW_BUILD)/5_3_eco.odb
 	$(call run_stage,final)
 $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb ;
+
+define run_clock_eco
+	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	start=$$(date +%s); \
+	ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
+		-log $(FLOW_BUILD)/logs/$(2).log flow/scripts/clock_eco.tcl > /dev/null \
+		|| { tail -20 $(FLOW_BUILD)/logs/$(2).log; exit 1; }; \
+	echo "clock_eco $(2) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/times.txt
+endef
 
 route: $(FLOW_BUILD)/5_2_route.odb
 

@@ -288,6 +288,75 @@ proc add_branch {taps name tap_net tap_location pins {master ""}} {
   }
 }
 
+# Clusters
+# A spread branch is split at the median of its longer side until each part
+# holds 250 pins or fewer and spans 50 um or less, half width plus half
+# height, or has fewer than 32 pins. A subtree that the builder stretches over a wider area comes out 20
+# to 25 ps wider than a compact one (run R3).
+proc span {pins} {
+  set xs [lmap pin $pins {lindex [pin_xy $pin] 0}]
+  set ys [lmap pin $pins {lindex [pin_xy $pin] 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc clusters {pins} {
+  lassign [span $pins] width height
+  if {[llength $pins] < 32 || ([llength $pins] <= 250 && $width + $height <= 50.0)} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -command [list compare_along $axis] $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clusters [lrange $sorted 0 $half-1]] [clusters [lrange $sorted $half end]]]
+}
+
+proc compare_along {axis first second} {
+  return [expr {[lindex [pin_xy $first] $axis] < [lindex [pin_xy $second] $axis] ? -1 : 1}]
+}
+
+proc add_branches {taps name tap_net tap_location pins} {
+  set parts [clusters $pins]
+  if {[llength $parts] == 1} {
+    add_branch $taps $name $tap_net $tap_location $pins
+    return
+  }
+  set index 0
+  foreach part $parts {
+    add_branch $taps ${name}_[incr index] $tap_net $tap_location $part
+  }
+}
+
+# Column crossings
+# The routed feed of a branch west of lane 0's column or east of lane 1's
+# took the long way round the column's north end in run R3 (83 um for 41,
+# 30 ps late). The outer branches of a lane now hang on one crossing buffer
+# just outside the column, level with the gap between regfiles nearest the
+# lane gate, so that the one net that crosses runs straight through the gap
+# or over it.
+proc nearer {target first second} {
+  return [expr {abs($first - $target) < abs($second - $target) ? -1 : 1}]
+}
+
+proc column_gaps {west east} {
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[microns [$box xMax]] > $west && [microns [$box xMin]] < $east} {
+      lappend boxes [list [microns [$box yMin]] [microns [$box yMax]]]
+    }
+  }
+  set boxes [lsort -real -index 0 $boxes]
+  set gaps {}
+  foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
+    lappend gaps [expr {([lindex $lower 1] + [lindex $upper 0]) / 2}]
+  }
+  return $gaps
+}
+
 foreach region {lane0 lane1} {
   set output [[dict get $regional_gates $region] findITerm GCLK]
   set flops [loads [$output getNet]]
@@ -299,15 +368,50 @@ foreach region {lane0 lane1} {
     set band [lindex {south middle north} [expr {min(2, int(3 * ($y - $core_south) / $core_height))}]]
     dict lappend parts ${side}_$band $iterm
   }
+
+  set column_pins [dict get $macro_pins $region]
+  set column_west [tcl::mathfunc::min {*}[lmap pin $column_pins {microns [[[$pin getInst] getBBox] xMin]}]]
+  set column_east [tcl::mathfunc::max {*}[lmap pin $column_pins {microns [[[$pin getInst] getBBox] xMax]}]]
+  lassign [pin_xy $output] gate_x gate_y
+  set gap_y [lindex [lsort -real -command [list nearer $gate_y] [column_gaps $column_west $column_east]] 0]
+  set outer_x [expr {$region eq "lane0" ? $column_west - $halo - 1.0 : $column_east + $halo + 1.0}]
+  set outer_pins [concat {*}[lmap {part pins} $parts {expr {[string match outer_* $part] ? $pins : {}}}]]
+  set outer_net [add_buffer clock_${region}_crossing $trunk_buffer $outer_x $gap_y $lane_net $outer_pins]
+
   dict for {part pins} $parts {
-    add_branch [list core $region] clock_${region}_$part $lane_net [pin_xy $output] $pins
+    if {[string match outer_* $part]} {
+      add_branches [list core $region] clock_${region}_$part $outer_net [list $outer_x $gap_y] $pins
+    } else {
+      add_branches [list core $region] clock_${region}_$part $lane_net [pin_xy $output] $pins
+    }
   }
 }
 
 set ungated_pins [concat {*}[dict values $ungated]]
 set ungated_net [add_buffer clock_tap_ungated $trunk_buffer {*}[dict get $tap ungated] $split_net $ungated_pins]
 dict for {group pins} $ungated {
-  add_branch {core ungated} clock_ungated_$group $ungated_net [dict get $tap ungated] $pins
+  if {$group eq "gates"} {
+    add_branch {core ungated} clock_ungated_$group $ungated_net [dict get $tap ungated] $pins
+  } else {
+    add_branches {core ungated} clock_ungated_$group $ungated_net [dict get $tap ungated] $pins
+  }
+}
+
+# Spread gates
+# A fine gate whose flops lie far apart, such as a table staging word, drives
+# one branch root for each cluster of them through a fanout buffer beside it.
+# Driven by the gate alone, the long feeds came 40 ps late.
+set split_gates {}
+foreach iterm [dict get $ungated gates] {
+  set gate [$iterm getInst]
+  set output [$gate findITerm GCLK]
+  set pins [loads [$output getNet]]
+  if {[llength [clusters $pins]] > 1} {
+    set name clock_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+    set fanout_net [add_buffer ${name}_fanout $trunk_buffer {*}[pin_xy $output] [$output getNet] $pins]
+    add_branches {core ungated ungated_gates} $name $fanout_net [pin_xy $output] $pins
+    lappend split_gates $gate
+  }
 }
 
 # pclk
@@ -340,7 +444,9 @@ detailed_placement
 set fine_gates [lmap iterm [concat [dict get $ungated gates] [dict get $apb_groups gates]] {$iterm getInst}]
 set tree_nets [lmap branch $branches {lindex $branch 2}]
 foreach gate $fine_gates {
-  lappend tree_nets [[$gate findITerm GCLK] getNet]
+  if {$gate ni $split_gates} {
+    lappend tree_nets [[$gate findITerm GCLK] getNet]
+  }
 }
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $trunk_buffer -sink_clustering_buffer $leaf_buffer \
   -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
@@ -374,7 +480,9 @@ foreach pin [dict get $macro_pins tables] {
 lappend branches [list {core tables} clock_tables $table_net]
 foreach iterm [dict get $ungated gates] {
   set gate [$iterm getInst]
-  lappend branches [list {core ungated ungated_gates} [$gate getName] [[$gate findITerm GCLK] getNet]]
+  if {$gate ni $split_gates} {
+    lappend branches [list {core ungated ungated_gates} [$gate getName] [[$gate findITerm GCLK] getNet]]
+  }
 }
 foreach iterm [dict get $apb_groups gates] {
   set gate [$iterm getInst]

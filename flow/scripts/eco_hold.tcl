@@ -1,34 +1,17 @@
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/eco_route.tcl
 set ::clock_tree_built 1
-load_stage 5_2_route
-read_corner_spef $build/5_2_route.spef
+load_stage 5_2_clock
+read_corner_spef $build/5_2_clock.spef
 report_corners eco_before
-
-# Net signatures
-# A net whose pins change, or whose cells move, loses its detailed wires and is
-# routed again; every other wire stays as it is.
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
 
 # Hold repair at FF
 # Each endpoint within 2 ps of missing hold at FF gets two small buffers in
-# front of its pin, if its setup slack at SS leaves room for them (60 ps; two
-# BUFx2 take about 40 ps there). In run R1 these were the training table's data
-# pins, which want 50 ps of hold at every corner; in run R2 the map_data inputs.
-# An endpoint without that room is listed and left for timing repair.
+# front of its pin, if its setup slack at SS leaves room for them (80 ps; two
+# BUFx2 and their wires took 56 to 73 ps there in run R2). In run R1 these
+# were the training table's data pins, which want 50 ps of hold at every
+# corner; in run R2 the map_data inputs. An endpoint without that room is
+# listed and left for timing repair.
 set endpoints {}
 foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
     -endpoint_path_count 1 -slack_max 2] {
@@ -39,7 +22,7 @@ set mendable {}
 foreach endpoint $endpoints {
   set setup_paths [find_timing_paths -path_delay max -scenes slow -to [get_pins $endpoint]]
   set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e6}]
-  if {$setup >= 60} {
+  if {$setup >= 80} {
     lappend mendable $endpoint
   } else {
     puts [format "hold endpoint left, setup slack %.1f ps: %s" $setup $endpoint]
@@ -48,15 +31,34 @@ foreach endpoint $endpoints {
 set endpoints $mendable
 puts "hold endpoints to mend: [llength $endpoints]"
 
+# Setup at SS
+# The routed lane paths through high-fanout enable nets came up to 23 ps
+# short of setup on extracted wires where global routing saw +8.8 ps (run R4).
+# Timing repair sizes their drivers and buffers their loads, and every cell
+# that it leaves in its own site keeps its place.
+set setup_misses [llength [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+  -endpoint_path_count 1 -slack_max 0]]
+puts "setup endpoints to mend: $setup_misses"
+
 # With nothing to mend, the routed database passes on as it is.
-if {[llength $endpoints]} {
+if {[llength $endpoints] || $setup_misses} {
   set before [net_signatures]
   global_route -start_incremental
 
   set block [ord::get_db_block]
+  set masters [dict create]
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  if {$setup_misses} {
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning
+  }
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]
+        && [dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
+      lappend placed $inst
     }
   }
   set added 0
@@ -68,66 +70,24 @@ if {[llength $endpoints]} {
     }
   }
   puts "hold buffers added: $added"
+
+  # Legalize the new buffers only
+  # Each buffer keeps two sites free on either side, so that its pins and those
+  # of its neighbours keep their access. In run R2's first try the violations
+  # at the new cells lay where buffers stood flush against each other.
+  set buffers [get_cells -quiet eco_hold_*]
+  if {[llength $buffers]} {
+    set_placement_padding -instances $buffers -left 2 -right 2
+  }
   detailed_placement
   check_placement -verbose
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
+  unlock $placed
 
-  set after [net_signatures]
-  set rerouted 0
-  foreach name [dict keys $after] {
-    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-      set net [[ord::get_db_block] findNet $name]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr rerouted
-    }
-  }
-  puts "nets routed again: $rerouted"
+  drop_changed_wires $before
   global_route -end_incremental
   global_connect
 
-  # The router can stop on a pin with no access point next to the new cells,
-  # on a net the ECO did not touch. Those nets lose their wires too, and the
-  # router runs again, three times at most. The error carries only its number,
-  # so the router's output is kept to find the pins.
-  for {set attempt 1} {1} {incr attempt} {
-    set route_log ""
-    set route [list detailed_route -verbose 1 -output_drc $reports/eco_hold.drc.rpt]
-    if {![catch {tee -variable route_log $route} message]} {
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {![llength $pins] || $attempt == 3} {
-      error $message
-    }
-    foreach {match pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ {}} $pin]]
-      }
-      if {$iterm eq "NULL"} {
-        error "no pin $pin in the database"
-      }
-      set net [$iterm getNet]
-      puts "routing again without access point: $pin ([$net getName])"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -start_incremental
-    global_route -end_incremental
-  }
-  set violations [drt::detailed_route_num_drvs]
-  if {$violations > 0 || ![design_is_routed -verbose]} {
-    write_db $build/5_3_eco-failed.odb
-    error "the hold ECO left $violations routing violations or unrouted nets"
-  }
+  route_eco eco_hold
   save_stage 5_3_eco
 
   define_process_corner -ext_model_index 0 X
@@ -137,5 +97,5 @@ if {[llength $endpoints]} {
   report_corners eco_hold
 } else {
   save_stage 5_3_eco
-  file copy -force $build/5_2_route.spef $build/5_3_eco.spef
+  file copy -force $build/5_2_clock.spef $build/5_3_eco.spef
 }

@@ -118,6 +118,16 @@ puts "port buffers added: $port_buffers"
 # The hold buffers' legalization left nets up to 65 ps over the slew limit.
 repair_electrical
 legalize
+
+# Hold repair with setup violations allowed left the pass-through inputs up to
+# 36 ps short of setup, through hold buffers legalized away from their chains
+# (170 ps of slew at one of them). Setup is repaired once more, and hold after
+# it without giving up setup.
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+set_case_analysis [expr {$::env(STAGE_MODE) eq "shift"}] [get_ports scan_en]
+legalize
 check_placement
 
 # New buffers need their supply pins joined.
