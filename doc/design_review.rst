@@ -3,7 +3,10 @@ Design Review
 
 The plan was reviewed twice before design work, each time against the
 requirements alone. R1 to R12 come from the first review and S1 to S4 from the
-second. Every finding was shown on a concrete case, and every fix below is
+second. C1 to C6 come from a third review, of the clock tree's branch
+structure and the routed clock latency ECO added for the insertion window,
+made against the requirements and the changed plan by a reviewer with no
+part in the change. Every finding was shown on a concrete case, and every fix below is
 part of the Imandra-PIF Specification and the Imandra-PIF Interface.
 
 .. list-table::
@@ -45,7 +48,7 @@ part of the Imandra-PIF Specification and the Imandra-PIF Interface.
        the buffer is full, and a beat then waits about 69 cycles. A test on an
        empty buffer does not show it.
      - medium
-     - INIT_CREDITS is a register whose reset value (7) is the smallest that
+     - INIT_CREDITS is a register whose reset value (6) is the smallest that
        holds the rate. Latency is measured in steady traffic.
      - ``+test=workload`` (payload and latency goals), model tests
    * - R5
@@ -147,3 +150,59 @@ part of the Imandra-PIF Specification and the Imandra-PIF Interface.
      - ``map_valid`` is captured in ungated control flops, and drops are
        detected and counted there.
      - ``+test=lanes``, ``+test=stalls``
+   * - C1
+     - The clock ECO's second pass names its new delay cells as the first
+       pass did, so the first name it asks for already exists and the stage
+       stops without a message in its log.
+     - high
+     - Cell and net names carry the pass (``clock_delay_5_2_clock_1_N``),
+       a failed create stops the stage with its reason, and the stage's
+       output goes to its log.
+     - Run R4 (both passes), release run
+   * - C2
+     - A trial that takes the last chain cell out destroys the routed cell,
+       and a later choice builds a new one on top of a neighbour, which
+       legalization moves away. Two lane 0 branches timed 0.3 ps off the
+       middle came out 11 and 13 ps late after routing, 353.2 ps at the
+       latest.
+     - high
+     - A cell taken out is kept aside unconnected and goes back in its own
+       place before any new cell is made. No size wider than the routed cell
+       is tried. Only branches with less than 3 ps of room in the window are
+       changed.
+     - Run R4, release run (``scripts/clock_regions.tcl``)
+   * - C3
+     - The ECO centres branches without looking at data slack. Moving the
+       west strip's first branch 5 ps earlier took an ``rx_data`` input path
+       from +3.6 to -1.7 ps of setup.
+     - high
+     - Only branches with less than 3 ps of room are changed, and the hold
+       ECO stage repairs setup misses on the routed database before it mends
+       hold. The trials themselves still take no data slack into account.
+     - Run R4, sign-off slack on the release run
+   * - C4
+     - The ECO route takes the double-spacing rule off every clock net,
+       including the root nets that it routes again after a root is resized,
+       so those wires are routed at normal spacing while the database keeps
+       the rule.
+     - medium
+     - The rule is lifted only on nets whose wires stay. A net routed again
+       keeps its rule.
+     - Run R4, sign-off DRC on the release run
+   * - C5
+     - The clusters of a staging word stop splitting below 32 flops, however
+       far apart they lie. Clusters of 16 flops span up to 57 by 34 um and
+       are 50 to 63 ps wide at SS, 1 to 3 ps inside the window after the
+       ECO.
+     - medium
+     - Not changed. The span limit could apply at any size, or the staging
+       flops could be placed beside the training table.
+     - Open (README, Open items)
+   * - C6
+     - The ECO reads its parasitics without the check for unmatched nodes
+       that the other stages have, and legalizes new cells flush against
+       their neighbours.
+     - low
+     - The check is added, and new cells keep two sites clear, as in the
+       hold ECO.
+     - Run R4

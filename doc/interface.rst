@@ -13,9 +13,8 @@ tables.
 This document specifies what is seen at the ports and registers. How the block
 does it is in the Imandra-PIF Specification. The Python reference model
 (``model/pif_model.py``) computes the symbol stream and the credits for any
-configuration and any sequence of mapper beats. Its credit loop is one cycle
-longer than the RTL's, so it gives the order and kind of every symbol but not
-the exact cycle of each credit.
+configuration and any sequence of mapper beats, with the credit timing of the
+specification.
 
 Ports
 -----
@@ -413,12 +412,12 @@ one cycle per credit owed, at most one per cycle and only while
 ``map_active[l]`` is high, starting in cycle S1. A write to INIT_CREDITS takes
 effect at the lane's next activation.
 
-A row is freed when its last symbol has moved from the buffer into the
-prefetch window. The exact cycle of each credit follows from the lane pipeline
-in the Imandra-PIF Specification. At the
-ports, the credits sent since S1 never exceed INIT_CREDITS plus the beats
-accepted, and once every accepted symbol has been on ``psh_data`` the lane
-has owed exactly INIT_CREDITS plus the beats accepted.
+A row is freed when its second half (slots 8 to 15) is read out of the
+buffer toward the prefetch window. The exact cycle of each credit follows from
+the lane pipeline in the Imandra-PIF Specification. At the ports, the credits
+sent since S1 never exceed INIT_CREDITS plus the beats accepted, and once
+every accepted symbol has been on ``psh_data`` the lane has owed exactly
+INIT_CREDITS plus the beats accepted.
 
 While the lane keeps running from one superframe to the next, ``map_active[l]``
 stays high and no further initial credits are given.
@@ -795,7 +794,11 @@ With both resets low, all of the above applies together, from any start state.
 The tables keep their contents. When both pins rise in the same cycle, an
 access in the first ``pclk`` cycle after waits for the APB slave and is then
 served normally, because the core leaves reset first. When ``core_rst_n``
-rises later, the rules of Core reset apply.
+rises later, the rules of Core reset apply. An access whose setup phase falls
+while both resets are low is taken at the slave's first edge out of APB reset
+and follows the same rules, so it is served when ``core_rst_n`` rises no later
+than ``presetn`` and refused without being performed when ``core_rst_n`` is
+still low at that edge.
 
 Where requests meet
 -------------------
@@ -881,7 +884,8 @@ The self-checking testbench has these runs, each comparing every position of
        stop.
    * - ``+test=core_reset``
      - Core reset alone in traffic and during APB accesses, then an access in
-       the first cycle after it.
+       the first cycle after it. A pilot write and a register write held on
+       the bus through the end of a core reset that overlaps an APB reset.
    * - ``+test=apb_reset``
      - APB reset alone in each phase of an access and of a waiting table
        write, then an access in the first cycle after it.

@@ -122,16 +122,16 @@ For example, take a window holding granules 10 to 13 with h = 5 and a pilot
 cycle behind it that took 15 symbols. Then h' = 20, granules 10 and 11 are
 dropped and h becomes 4. Granule 14 (row 7, macro A) and granule 15 (row 7,
 macro B) are appended from the macro outputs, both macros are read at row 8,
-and row 7 is freed. With n = 16 in cycle c, avail = 32 - 4 = 28, so all 16
+and row 8 is freed. With n = 16 in cycle c, avail = 32 - 4 = 28, so all 16
 slots are served with selects 4 to 19.
 
-A row is freed when its macro B granule enters the window, since by then
-macro A has been read too. The lane registers a ``row_freed`` pulse at that
-edge and the control returns the credit through the ``map_credit`` register
-one edge later. The selects drive 16 slots of 8 bits on both polarizations,
-so they are registered in several copies, each marked ``keep`` so that
-synthesis does not merge them and each placed beside the bit-slices it
-drives.
+A row is freed at the edge where macro B reads it, since macro A has read it
+by then or reads it at the same edge. The lane registers a ``row_freed``
+pulse at that edge and the control returns the credit through the
+``map_credit`` register one edge later. The selects drive 16 slots of 8 bits
+on both polarizations, so they are registered in several copies, each marked
+``keep`` so that synthesis does not merge them and each placed beside the
+bit-slices it drives.
 
 Crossbar and output stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -255,6 +255,23 @@ pass-through strips at the west and east edges get their own trunk branches.
 SRAM clock pins are taken off the macro tree and hung on their region's
 register tree, because a tree builder otherwise clocks them early. The FF
 corner is judged for hold and skew, and its insertion delay is reported.
+
+Below the taps, the tree is built as branches of at most 250 sinks within
+50 um (half width plus half height), each with its own root buffer and delay
+chain. A lane's flops are first divided by side of its regfile column and by
+third of the core's height, the pass-through strips and the other ungated
+flops by location, and a fine gate whose flops lie far apart (a table
+staging word) drives one branch for each cluster through a fanout buffer.
+The branches west of lane 0's column and east of lane 1's hang on one
+crossing buffer for each lane, level with the gap between regfiles nearest
+the lane gate, so that the net that crosses the column is short and
+straight. The tree stage centres each branch in the window on its wire
+estimate. Routed wires move branches by up to 30 ps from that estimate, so a
+clock latency ECO after detailed routing times each branch on the extracted
+wires and changes the chain behind the first chain cell and the root's size
+(never wider than the routed cell) until each branch is within 2 ps of the
+window's middle. It runs twice, and the second pass mends what the routing of
+the first moved.
 
 The table enable is launched at leaf latency (about 300 ps) and captured at a
 tap (at most 130 ps), so it has about 889 - 170 - 25 = 694 ps less the gate's
@@ -534,11 +551,14 @@ window flops, and stays available if area or timing needs it.
 Credit default
 ~~~~~~~~~~~~~~
 
-A credit makes a round trip of about 5 + d cycles when the mapper answers in d
+A credit makes a round trip of 4 + d cycles when the mapper answers in d
 cycles. The beat is sent d cycles after the credit is seen, captured one edge
-later, written at the next and read at the next, and the row is freed when its
-macro B read is issued. The credit appears two cycles after that head update.
-At one row per cycle the loop needs about 5 + d credits.
+later, written at the next and read by macro B at the next, at the earliest,
+and that read frees the row. The credit appears two cycles after the head
+update that issued the read. For example, with d = 2 a credit in cycle 0
+brings a beat in cycle 2, which is written at edge 4 and read at edge 5, and
+the credit comes back in cycle 6. At one row per cycle the loop needs about
+4 + d credits.
 
 The reset value of INIT_CREDITS is 6, the smallest value that holds the rate
 with the latency inside its limit. It comes from the workload run of the
@@ -570,12 +590,11 @@ training cycles and wait behind a full buffer. The limit of 10 cycles leaves
 no margin at 6 credits, so one more stage anywhere in the lane path would break
 it, and timing must close with the six stages as they are.
 
-The reference model (``python3 model/pif_model.py figures``) runs its own
-abstraction of the loop and finds 7 as the smallest value that holds 3,906
-with a two-cycle mapper (6 gives 3,470 there), and a worst latency of 10 at 7.
-Its loop is one cycle longer than the RTL's, which the RTL trials above show.
-This difference is open: the model's credit timing has not been aligned with
-the RTL yet, so its credit figures are not used for the default.
+The reference model (``python3 model/pif_model.py figures``) follows the
+credit timing above cycle by cycle. Over the superframes that the workload
+run measures it gives the figures of the table, 3,375 at 5 credits, 3,906 at
+6 with a worst latency of 10, and latencies of 11 and 12 at 7 and 8. The
+model's tests check the payload at 5 and 6 credits.
 
 Table write wait
 ~~~~~~~~~~~~~~~~

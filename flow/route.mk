@@ -35,8 +35,8 @@ define run_clock_eco
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	start=$$(date +%s); \
 	ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
-		-log $(FLOW_BUILD)/logs/$(2).log flow/scripts/clock_eco.tcl > /dev/null \
-		|| { tail -20 $(FLOW_BUILD)/logs/$(2).log; exit 1; }; \
+		-log $(FLOW_BUILD)/logs/$(2).log flow/scripts/clock_eco.tcl > $(FLOW_BUILD)/logs/$(2).out 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/$(2).out; exit 1; }; \
 	echo "clock_eco $(2) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/times.txt
 endef
 

@@ -199,7 +199,6 @@ class LaneDatapath:
         self.head = (self.head + self.served) & 7
 
         # Refill from the macro outputs in stream order
-        freed = 0
         while len(self.window) < self.granules:
             granule = self.next_granule
             macro = granule & 1
@@ -208,15 +207,16 @@ class LaneDatapath:
             self.window.append(granule)
             self.macro_out[macro] = None
             self.next_granule += 1
-            if macro == 1:
-                freed += 1
-        self.rows_freed += freed
 
-        # New reads at the next edge
+        # New reads at the next edge. Macro A has read a row by the time macro B
+        # reads it, so the read of macro B frees the row.
+        freed = 0
         for macro in range(2):
             if self.macro_out[macro] is None and self.next_row[macro] < self.rows_written:
                 self.macro_out[macro] = 2 * self.next_row[macro] + macro
                 self.next_row[macro] += 1
+                freed += macro
+        self.rows_freed += freed
 
         available = 8 * len(self.window) - self.head
         self.served = min(count, available)
@@ -453,7 +453,7 @@ def smallest_credits(delay, window_symbols, frame=None):
 
 
 # Smallest INIT_CREDITS that holds the rate with a two-cycle mapper, per WINDOW_SYMBOLS
-INIT_CREDITS_BY_WINDOW = {32: 7, 24: 8}
+INIT_CREDITS_BY_WINDOW = {32: 6, 24: 7}
 INIT_CREDITS_DEFAULT = INIT_CREDITS_BY_WINDOW[32]
 
 

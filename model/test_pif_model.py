@@ -75,6 +75,24 @@ def test_rate_holds_at_default_credits():
         assert min(model.payload_per_superframe(result, lane)[1:]) == 3906
 
 
+# The workload run of the testbench on the RTL: both lanes start at S1 with a mapper that
+# answers in two cycles, and the figure is the smallest count over lanes of the four
+# superframes after the first one (cycles S1 + 256 to S1 + 1279).
+@pytest.mark.parametrize("credits, payload", [(6, 3906), (5, 3375)])
+def test_payload_matches_rtl_trials(credits, payload):
+    result = model.simulate(5 * model.SUPERFRAME_CYCLES, mappers=[model.Mapper(2), model.Mapper(2)],
+                            init_credits=credits)
+    steady = [model.payload_per_superframe(result, lane)[1:5] for lane in range(2)]
+    assert min(min(counts) for counts in steady) == payload
+
+
+def test_credit_round_trip():
+    # credit in cycle 256, beat in 258, written at edge 260, read by macro B at edge 261
+    result = run_lane(2 * model.SUPERFRAME_CYCLES, delay=2, credits=1)
+    credits = [time for time, credit in enumerate(result.lanes[0].map_credit) if credit]
+    assert credits[:3] == [256, 262, 268]
+
+
 def test_latency():
     result = run_lane(4 * model.SUPERFRAME_CYCLES, delay=0)
     first_index, beat_time, out_time = result.lanes[0].payload[0]
@@ -90,7 +108,7 @@ def test_beat_without_credit_is_dropped():
     assert lane.beats_dropped[:6] == [250, 251, 252, 253, 254, 255]
     credits = [time for time, credit in enumerate(lane.map_credit) if credit and time < 300]
     assert lane.beats_accepted == credits
-    assert credits[:3] == [256, 261, 266]
+    assert credits[:3] == [256, 260, 264]
 
 
 def test_commit_applies_whole_at_the_next_superframe():

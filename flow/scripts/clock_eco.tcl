@@ -4,7 +4,10 @@ set ::clock_tree_built 1
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 load_stage $input
-read_spef $build/$input.spef
+tee -quiet -variable spef_log [list read_spef $build/$input.spef]
+if {[regexp {STA-1652} $spef_log]} {
+  error "$input.spef has nodes that match no pin: [lindex [split $spef_log \n] 0]"
+}
 read_constraints
 set block [ord::get_db_block]
 
@@ -19,6 +22,7 @@ set block [ord::get_db_block]
 set insertion_min 280.0
 set insertion_max 350.0
 set tolerance 2.0
+set room 3.0
 set delay_buffers {BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 unset_dont_use $delay_buffers
 
@@ -163,16 +167,25 @@ proc branch_sinks {} {
   return $result
 }
 
-proc offset {name} {
+proc branch_window {name} {
   set early {}
   set late {}
   foreach pin [dict get $::sinks $name] {
     lappend early [arrival $pin min]
     lappend late [arrival $pin max]
   }
-  set window [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] 0 \
+  return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] 0 \
     [tcl::mathop::+ {*}$early] [tcl::mathop::+ {*}$late]]
-  return [expr {-[shortfall $window]}]
+}
+
+proc offset {name} {
+  return [expr {-[shortfall [branch_window $name]]}]
+}
+
+# Room left inside the window at the branch's nearer end
+proc margin {name} {
+  lassign [branch_window $name] early late
+  return [expr {min($early - $::insertion_min, $::insertion_max - $late)}]
 }
 
 set report_file $reports/$output.clock.rpt
@@ -191,13 +204,18 @@ foreach inst [concat {*}[dict values $chains] [lmap name [dict keys $sinks] {set
 # A cell's delay in a chain follows its load and its neighbours (a BUFx3 that
 # drives a BUFx24 is slower than one inside the chain), so each change is
 # tried and timed. Every step tries each cell after the first in each other
-# size, one cell less and one BUFx4 more, and keeps the change that brings the
-# branch nearest its middle, until it is within 2 ps or no change helps. The
+# size that fits its site, one cell less and one more, and the root in each
+# size that fits, and keeps the change that brings the branch nearest its
+# middle, until it is within 2 ps or no change helps. The
 # branch is timed on the extracted wires of every net that kept its pins.
 set before [net_signatures]
 global_route -start_incremental
 set placed [lock_placed]
 
+# Cells taken out of a chain are kept aside, unconnected, and go back in the
+# order they left, in their own places, before any new cell is made. Only
+# cells still aside at the end are removed.
+set aside {}
 proc change_chain {name masters} {
   set chain [dict get $::chains $name]
   set first [lindex $chain 0]
@@ -214,27 +232,42 @@ proc change_chain {name masters} {
         $iterm connect $input
       }
     }
-    odb::dbInst_destroy $inst
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
     odb::dbNet_destroy $output
+    dict lappend ::aside $name $inst
     set tail [lrange $tail 0 end-1]
   }
 
-  # New cells join at the root's end, beside the last cell of the chain.
-  set last [expr {[llength $tail] ? [lindex $tail end] : $first}]
+  # Cells join at the root's end: those set aside first, then new ones beside
+  # the last cell of the chain.
   set root_pin [root_input $name]
-  lassign [$last getLocation] x y
   while {[llength $tail] < [llength $masters]} {
-    incr ::added
-    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clock_delay_eco_$::added]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $::block clock_delay_eco_${::added}_net]
-    $output setSigType CLOCK
+    set last [expr {[llength $tail] ? [lindex $tail end] : $first}]
+    set spare [expr {[dict exists $::aside $name] ? [dict get $::aside $name] : {}}]
+    if {[llength $spare]} {
+      set inst [lindex $spare end]
+      dict set ::aside $name [lrange $spare 0 end-1]
+    } else {
+      incr ::added
+      set inst [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] \
+        clock_delay_${::output}_$::added]
+      if {$inst eq "NULL"} {
+        error "could not make delay cell clock_delay_${::output}_$::added"
+      }
+      $inst setLocation {*}[$last getLocation]
+      $inst setPlacementStatus PLACED
+    }
+    set net [odb::dbNet_create $::block [$inst getName]_net]
+    if {$net eq "NULL"} {
+      error "could not make net [$inst getName]_net"
+    }
+    $net setSigType CLOCK
     set input [$root_pin getNet]
     $root_pin disconnect
     [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $output
-    $root_pin connect $output
+    [$inst findITerm Y] connect $net
+    $root_pin connect $net
     lappend tail $inst
   }
 
@@ -242,11 +275,9 @@ proc change_chain {name masters} {
   foreach inst $tail master $masters {
     if {[[$inst getMaster] getName] ne $master} {
       $inst swapMaster [[ord::get_db] findMaster $master]
-      if {[dict exists $::routed_masters [$inst getName]] && [dict get $::routed_masters [$inst getName]] eq $master} {
-        $inst setPlacementStatus LOCKED
-      } else {
-        $inst setPlacementStatus PLACED
-      }
+    }
+    if {[dict exists $::routed_masters [$inst getName]]} {
+      $inst setPlacementStatus [expr {[dict get $::routed_masters [$inst getName]] eq $master ? "LOCKED" : "PLACED"}]
     }
   }
   dict set ::chains $name [concat $first $tail]
@@ -340,10 +371,12 @@ proc centre {name} {
   return $off
 }
 
+# Only a branch with less than 3 ps of room is changed, so that every other
+# clock arrival, and the data paths timed against it, stays as routed.
 set added 0
 dict for {name chain} $chains {
   set off [offset $name]
-  if {abs($off) < $tolerance} {
+  if {[margin $name] >= $room} {
     continue
   }
   if {![llength $chain]} {
@@ -351,6 +384,12 @@ dict for {name chain} $chains {
     continue
   }
   puts [format "%s: %.1f ps off, %.1f ps after its chain changed" $name $off [centre $name]]
+}
+
+dict for {name cells} $aside {
+  foreach inst $cells {
+    odb::dbInst_destroy $inst
+  }
 }
 
 set changes {}
@@ -363,7 +402,7 @@ dict for {name chain} $chains {
   }
 }
 global_connect
-puts "branches changed: [dict size $changes], delay cells added: $added"
+puts "branches changed: [dict size $changes], delay cells made: $added"
 
 set report [open $report_file a]
 puts $report "\nchain changes (cells after the first)"
@@ -375,17 +414,22 @@ dict for {name change} $changes {
 }
 close $report
 
-# Legal places for new cells only. Resized cells keep theirs, since no size
-# wider than the routed one is tried.
+# Legal places for new cells only, two sites clear of their neighbours as in
+# the hold ECO. Resized cells keep theirs, since no size wider than the
+# routed one is tried.
+set new_cells [get_cells -quiet clock_delay_${output}_*]
+if {[llength $new_cells]} {
+  set_placement_padding -instances $new_cells -left 2 -right 2
+}
 detailed_placement
 check_placement -verbose
 unlock $placed
 
-drop_changed_wires $before
+set rerouted [drop_changed_wires $before]
 global_route -end_incremental
 global_connect
 if {[dict size $changes]} {
-  route_eco $output
+  route_eco $output $rerouted
 }
 save_stage $output
 

@@ -83,11 +83,11 @@ if {[llength $endpoints] || $setup_misses} {
   check_placement -verbose
   unlock $placed
 
-  drop_changed_wires $before
+  set rerouted [drop_changed_wires $before]
   global_route -end_incremental
   global_connect
 
-  route_eco eco_hold
+  route_eco eco_hold $rerouted
   save_stage 5_3_eco
 
   define_process_corner -ext_model_index 0 X

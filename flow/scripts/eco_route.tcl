@@ -39,17 +39,18 @@ proc unlock {placed} {
 
 proc drop_changed_wires {before} {
   set block [ord::get_db_block]
-  set rerouted 0
+  set rerouted {}
   dict for {name pins} [net_signatures] {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
       set wire [[$block findNet $name] getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
-      incr rerouted
+      lappend rerouted $name
     }
   }
-  puts "nets routed again: $rerouted"
+  puts "nets routed again: [llength $rerouted]"
+  return $rerouted
 }
 
 # Clock rules lifted for the router
@@ -58,17 +59,18 @@ proc drop_changed_wires {before} {
 # deck allows, but a router that reads those wires back checks them against
 # the rule. On run R2's database that gave 222 of 230 violations all over the
 # die, and the repair around one of them ended in DRT-1231 on a flop's SI pin.
-# The rules are taken off for the ECO route and put back afterwards.
+# The rules are taken off the nets whose wires stay for the ECO route, and
+# put back afterwards. A net routed again keeps its rule.
 #
 # A clean ECO route settles within a few iterations, and 20 bound a stuck one.
 # The router keeps its own copy of the design between calls in one session,
 # and after an error that copy is half torn up, so a failed route is not
 # tried again.
-proc route_eco {stage} {
+proc route_eco {stage rerouted} {
   set block [ord::get_db_block]
   set clock_rules {}
   foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getName] ni $rerouted} {
       lappend clock_rules $net [$net getNonDefaultRule]
       $net setNonDefaultRule NULL
     }

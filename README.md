@@ -96,10 +96,15 @@ check of clock pin slew; sign-off's electrical check covers the slew limits.
 - Static IR drop is computed with ideal supplies at the block's 24 M6 pin
   shapes per rail; the chip's bumps are not known here.
 - sign-off's DRC ran on 40 of the die's 196 windows (its default draw).
-- The surviving mutant, `u_control.state[0]` stuck at 0 in the accept term,
-  shows only if a request is still held when a core reset ends, which no
-  bench run produces.
-- The reference model's credit loop is one cycle longer than the RTL's.
+- One mutant survives (29 of 30 caught): `u_control.state[0]` stuck at 0 in
+  the accept term makes the core copy the held APB request a second time,
+  in the cycle after it accepts it. The APB side changes that request only
+  at a `pclk` edge at least 10 ns after raising it, and the core accepts
+  within four `core_clk` cycles, so at the specified clocks both copies are
+  equal and no bench run can tell them apart. `+test=core_reset` now also
+  holds a write across the end of a core reset (released with, before and
+  after the APB reset) and checks the outcome that the interface gives; it
+  passes on the design and on the mutant alike.
 
 ## Layout of the repository
 
