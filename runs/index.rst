@@ -78,3 +78,23 @@ Hold is at FF once the tree is built. Area is standard cells and macros.
      - 0 (router and sign-off)
      - 9,279
      - 47,539
+   * - :doc:`r2_eco_hold`
+     - a765fbc
+     - hold ECO on R2's routed database
+     - +1.1 (flow's extraction)
+     - 0
+     - +2.6 (flow's extraction)
+     - 0
+     - 0 (router)
+     - 9,268
+     - 47,425
+   * - :doc:`r4_clock_closure`
+     - 7262818
+     - final database (working folder, from R3's placement)
+     - +5.6 (flow's extraction)
+     - 0
+     - +9.7 (flow's extraction)
+     - 0
+     - 0 (router)
+     - 9,396
+     - 48,089

@@ -40,8 +40,19 @@ set setup_misses [llength [find_timing_paths -path_delay max -scenes slow -group
   -endpoint_path_count 1 -slack_max 0]]
 puts "setup endpoints to mend: $setup_misses"
 
+# Slew at SS
+# Seven pins on routed high-fanout nets came 0.3 to 29 ps over the 320 ps
+# limit on extracted wires in run R4, after repair at global route with a
+# 20 ps margin. repair_design mends them on the routed database.
+proc slew_misses {} {
+  tee -quiet -variable slew_report {report_check_types -max_slew -violators}
+  return [regexp -all {VIOLATED} $slew_report]
+}
+set slew_misses [slew_misses]
+puts "slew pins to mend: $slew_misses"
+
 # With nothing to mend, the routed database passes on as it is.
-if {[llength $endpoints] || $setup_misses} {
+if {[llength $endpoints] || $setup_misses || $slew_misses} {
   set before [net_signatures]
   global_route -start_incremental
 
@@ -49,6 +60,9 @@ if {[llength $endpoints] || $setup_misses} {
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  if {$slew_misses} {
+    repair_design -slew_margin 10 -cap_margin 10
   }
   if {$setup_misses} {
     repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning
@@ -95,6 +109,7 @@ if {[llength $endpoints] || $setup_misses} {
   write_spef $build/5_3_eco.spef
   read_corner_spef $build/5_3_eco.spef
   report_corners eco_hold
+  puts "slew pins over the limit after the ECO: [slew_misses]"
 } else {
   save_stage 5_3_eco
   file copy -force $build/5_2_clock.spef $build/5_3_eco.spef
