@@ -12,9 +12,8 @@ These notes collect what the chip needs to place, clock, supply, program and
 test the block. What is seen at the ports and registers is specified in the
 Imandra-PIF Interface, and how the block works in the Imandra-PIF
 Specification. We point to their sections rather than repeat them. Figures
-come from run R3 (commit 381f4ab), whose final database passes ``signoff run``
-but misses the insertion-delay target (see Open items). They will be replaced
-by the figures of the release run.
+come from the release run R5 (commit 0baf0ad), whose final database passes
+``signoff run`` and the project's clock check in both modes at both corners.
 
 Core clock
 ----------
@@ -25,21 +24,22 @@ Core clock
 at SS and 3.0 fF at FF. The chip tree should treat the pin like the clock pin
 of a large macro with a known insertion delay. The Liberty models carry that
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising
-edge, 290.1 and 345.7 ps at SS, 171.1 and 226.0 ps at FF, run R3), and
-sign-off puts the mean clock arrival at the registers at 321.0 ps at SS and
-200.0 ps at FF.
+edge, 289.0 and 321.2 ps at SS, 167.8 and 206.5 ps at FF, run R5), and
+sign-off puts the mean clock arrival at the registers at 313.7 ps at SS and
+193.7 ps at FF.
 
 Every port budget is taken from that mean arrival at the port registers (see
 Port budgets). The chip must therefore balance the block's registers, not its
 clock pin, against the registers of the mapper, the pulse shaper, the receive
 DSP and the FEC. The specification's window of 280 to 350 ps was chosen to
 match the mapper and the pulse shaper, so a chip tree that clocks those blocks'
-registers about 320 ps after this pin keeps the budgets as they were derived.
+registers about 314 ps after this pin at SS keeps the budgets as they were
+derived.
 
 Trunk as built
 ~~~~~~~~~~~~~~
 
-The plan is in the Imandra-PIF Specification, section Clocks. In run R3 the
+The plan is in the Imandra-PIF Specification, section Clocks. In run R5 the
 tree stage built it as follows, with every clock buffer and gate in LVT.
 
 .. list-table::
@@ -57,8 +57,12 @@ tree stage built it as follows, with every clock buffer and gate in LVT.
      - The three regional gates and the ungated tap
    * - ``u_lane0_gate``, ``u_lane1_gate``
      - 33.8, 60.3 and 97.4, 59.3
-     - A lane buffer beside each gate, which feeds the lane's branches and
-       one ``BUFx24`` for each of its four regfiles
+     - A lane buffer beside each gate, which feeds the lane's inner
+       branches, its crossing buffer and one ``BUFx24`` for each of its four
+       regfiles
+   * - ``clock_lane0_crossing``, ``clock_lane1_crossing``
+     - 11.3, 66.6 and 121.2, 66.3
+     - The outer branches of the lane
    * - ``u_table_gate``
      - 51.7, 87.6
      - ``clock_tables``, which feeds one ``BUFx24`` for each table macro
@@ -67,21 +71,29 @@ tree stage built it as follows, with every clock buffer and gate in LVT.
      - The pass-through strips, the other ungated flops in a north and a
        south group, and the fine clock gates through ``clock_ungated_gates``
 
-The lane branches are the lane's flops on either side of its buffer column
-(inner toward the centre, outer toward the edge), each side in three bands
-(south, middle, north). A branch whose root is more than 60 um from its tap
-gets a repeater half way. The tree builder then makes the subtree under each
-branch root, and chains of ``BUFx4``, ``BUFx5`` and ``BUFx3`` cells (206 in
-run R3) centre each branch in the 280 to 350 ps window on the tree stage's M5
-wire estimate.
+Below the taps the tree is built as branches of at most 250 sinks within
+50 um (half width plus half height). A lane's flops are divided by side of
+its buffer column (inner toward the centre, outer toward the edge) and by
+third of the core's height, then split further where they spread. The outer
+branches of each lane hang on a crossing buffer just outside the column,
+level with the regfile gap nearest the lane gate. The pass-through strips
+and the other ungated flops are split by location. A fine clock gate whose
+flops lie far apart drives one branch for each cluster of them through a
+fanout buffer, which six of the eight table staging words need. A branch
+root more than 60 um from its tap gets a repeater half way. The tree builder
+makes the subtree under each branch root, and chains of ``BUFx4``, ``BUFx5``
+and ``BUFx3`` cells centre each branch on the tree stage's M5 wire estimate.
+After detailed routing the clock latency ECO re-centres every branch with
+less than 3 ps of room on the extracted wires. The final database of run R5
+holds 309 such delay cells.
 
 .. figure:: pif_layout.png
 
-   Run R3 after the clock tree stage. Registers and buffer macros of lane 0
-   (green) and lane 1 (yellow), registers of the ungated control (magenta)
-   and the pass-through strips (dark magenta), the table macros (red), and
-   the trunk of both clocks (cyan) from each port through the taps to the
-   branch roots.
+   Run R5 after the clock tree stage. Registers and buffer macros of
+   lane 0 (green) and lane 1 (yellow), registers of the ungated control
+   (magenta) and the pass-through strips (dark magenta), the table macros
+   (red), and the trunk of both clocks (cyan) from each port through the
+   taps to the branch roots.
 
 The tables below are the clock check's figures on the routed database with
 its extracted parasitics. Early is the earliest early arrival at the
@@ -94,11 +106,8 @@ NAME --out doc/clock_table.inc``.
 
 .. include:: clock_table.inc
 
-The skew and the gate pins meet their targets at both corners. The insertion
-window is missed at SS by the two outer north lane branches, whose repeater
-nets the router takes round the north end of the buffer column, and by a few
-branches that end less than 7 ps over 350 ps, among them the two table
-staging words whose flops lie on both sides of lane 0's column.
+In run R5 the skew, the gate pins and the insertion window meet their
+targets in ``func`` and ``shift`` at both corners.
 
 pclk and test_clk
 ~~~~~~~~~~~~~~~~~
@@ -106,10 +115,10 @@ pclk and test_clk
 ``pclk`` enters on M6 at y = 130.19 um on the east edge. Its root buffer sits
 beside the pin and a tap at the centroid of its 93 sinks feeds one branch for
 the flops and one for the two fine gates. The tree is built to the same
-window as ``core_clk``, and sign-off puts its mean arrival at 314.9 ps at SS
-and 184.6 ps at FF. In ``func`` the two clocks are asynchronous, and every
-path between them is bounded in the constraints with its reason, so the chip
-needs no phase relation between them.
+window as ``core_clk``, and sign-off puts its mean arrival at 316.0 ps at SS
+and 184.8 ps at FF (run R5). In ``func`` the two clocks are asynchronous,
+and every path between them is bounded in the constraints with its reason,
+so the chip needs no phase relation between them.
 
 In ``shift`` one 100 MHz test clock (``test_clk``) drives both ports. The
 constraints define it on both pins with no skew between them, so the chip's
@@ -124,7 +133,7 @@ All 2,168 signal pins sit on the die edge, 0.4 um deep. North and south pins
 alternate between M5 and M7, west and east pins between M4 and M6. Positions
 are pin centres from the die's south-west corner, along x on the north and
 south edges and along y on the west and east edges, read from the final
-database of run R3.
+database of run R5.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +341,7 @@ Scan
 
 The 5,047 scan flops (all flops but the four of the reset synchronizers) form
 eight chains, stitched in order of location. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``. In run R3:
+``scan_in[n]`` to ``scan_out[n]``. In run R5:
 
 .. list-table::
    :header-rows: 1
@@ -364,8 +373,9 @@ To shift, the tester holds ``scan_en`` high and both resets high, and drives
 gate through its test enable and holds every SRAM write and chip enable off.
 Each lockup latch is a ``DLLx1`` clocked by the tree of the flop before it.
 The project's scan shift simulation passes a pattern through every chain of
-the final netlist (1,326 shift cycles). Only ``func`` and ``shift`` are
-constrained, so capture clocking is left to the chip's test plan.
+the final netlist of run R5 (1,326 shift cycles). Only ``func`` and
+``shift`` are constrained, so capture clocking is left to the chip's test
+plan.
 
 Power
 -----
@@ -378,10 +388,10 @@ are vertical M5 straps on the same pitch, M1 and M2 rails on the cell rows,
 and the macros' M4 stripes joined to the M5 straps that cross them.
 
 Sign-off computes the static drop with ideal supplies at the 24 M6 pin shapes
-of each net, at the power of the workload run, and finds 4.04 mV, which is
-0.58% of the 0.7 V supply that it works at, against the specification's 3%
-per rail. The drop of the chip's grid down to those pins adds to this
-figure.
+of each net, at the power of the workload run, and finds 4.92 mV in run R5,
+which is 0.70% of the 0.7 V supply that it works at, against the
+specification's 3% per rail. The drop of the chip's grid down to those pins
+adds to this figure.
 
 .. list-table::
    :header-rows: 1
@@ -390,20 +400,20 @@ figure.
    * - Workload
      - Measured by
      - Corner
-     - Power (run R3)
+     - Power (run R5)
    * - Testbench workload run, both lanes at full rate
      - Sign-off's power check
      - TT
-     - 43.49 mW, of which macros 32.0 mW, standard cells 11.49 mW (clock
-       1.95, sequential 3.16, combinational 6.37)
+     - 45.49 mW, of which macros 32.0 mW, standard cells 13.49 mW (clock
+       3.84, sequential 3.21, combinational 6.44)
    * - Full load, both lanes and random pass-through data every cycle
      - ``scripts/idle_power.py``
      - SS
-     - 28.88 mW of standard cells
+     - 31.37 mW of standard cells
    * - Idle, both lanes off and the pass-through idle
      - ``scripts/idle_power.py``
      - SS
-     - 3.20 mW of standard cells (11.1% of full load)
+     - 4.74 mW of standard cells (15.1% of full load)
 
 The 300G setting has not been measured. The macro power rests on the
 budgeted figures in the specification's limits and on the macros'
@@ -445,9 +455,6 @@ final database, and ``make gds`` the layout.
      - ``build/flow/6_final.gds``
      - The macros are empty cells, since the kit has no layout for them
 
-Run R3's views predate the per-mode constraints and hold one ``pif.sdc`` for
-``func``.
-
 The kit has only typical views of the three SRAM macros, so every figure that
 passes through a macro rests on them and is an estimate. These are the
 timing of every path to and from a macro at SS and at FF (their typical
@@ -457,11 +464,6 @@ the macro power, and the static drop.
 Open items
 ----------
 
-* The insertion delay at SS is 284.1 to 374.3 ps against 280 to 350 ps
-  (run R3), so the block is not signed off on that target. Skew and the gate
-  pins are within their limits.
-* Hold at FF is met by 3.7 ps, and the hold ECO stage cannot yet mend a later
-  database that needs it.
 * The abstract obstructs M7 over the whole die, including above the M6
   supply pins, so a chip grid on higher layers cannot reach the pins through
   it as written. This has not been tried at the chip level.

@@ -281,7 +281,7 @@ setup. Its register sits beside the gate.
 built to the same 280 to 350 ps, so that the two trees match when one test
 clock drives both ports in scan shift.
 
-Measured on run R3's routed database with its extracted parasitics
+Measured on run R5's routed database with its extracted parasitics
 (``scripts/clock_regions.tcl``, ``func`` mode; the earliest early and the
 latest late arrival at the region's flop and macro clock pins, and the late
 arrival at its regional gate's clock pin), in ps:
@@ -297,42 +297,39 @@ arrival at its regional gate's clock pin), in ps:
      - FF, gate pin
    * - Lane 0
      - 1,647
-     - 289.9 to 374.3
-     - 80.3
-     - 176.0 to 242.5
-     - 52.9
+     - 284.1 to 346.5
+     - 75.8
+     - 172.6 to 219.3
+     - 49.3
    * - Lane 1
      - 1,647
-     - 285.1 to 371.5
-     - 77.8
-     - 170.5 to 239.1
-     - 50.3
+     - 285.8 to 346.8
+     - 73.9
+     - 169.9 to 215.1
+     - 47.4
    * - Tables
      - 2
-     - 292.7 to 334.8
-     - 73.4
-     - 173.5 to 197.7
-     - 45.8
+     - 288.8 to 330.7
+     - 70.1
+     - 171.0 to 194.9
+     - 43.5
    * - Ungated
      - 1,680
-     - 284.1 to 356.6
+     - 283.1 to 348.6
      - none
-     - 166.5 to 223.5
+     - 163.4 to 222.1
      - none
    * - ``pclk`` (``shift``)
      - 93
-     - 290.1 to 339.3
+     - 291.5 to 339.7
      - none
-     - 170.8 to 198.6
+     - 171.3 to 198.3
      - none
 
-The gate pins and the skew (43.5 ps at SS, 50.5 ps at FF) meet their targets;
-the insertion window does not. The outer north branch of each lane, fed by a
-repeater net that the router takes round the macros, ends 21 to 24 ps late,
-and nine more branches end 0.4 to 6.6 ps over 350 ps. Each branch spans 42 to
-71 ps from its earliest early to its latest late arrival, which leaves
-almost nothing of the 70 ps window for the difference between the tree
-stage's wire estimate and the routed wires.
+Every region is inside the window, and the skew (21.9 ps at SS, 33.1 ps at
+FF) and the gate pins meet their targets. Branches span 41 to 62 ps from
+their earliest early to their latest late arrival at SS, and a branch of one
+macro clock pin alone spans about 41 ps.
 
 Every clock gate, the fine ones included, is an instance of
 ``pif_clock_gate`` in the RTL, wrapping ``ICGx2_ASAP7_75t_L`` with its test

@@ -98,3 +98,13 @@ Hold is at FF once the tree is built. Area is standard cells and macros.
      - 0 (router)
      - 9,396
      - 48,089
+   * - :doc:`r5_release`
+     - 0baf0ad
+     - GDS, views, ``signoff run`` (SIGNOFF PASS) and every own check; release 1.0
+     - +4.8 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 9,396
+     - 48,080

@@ -186,4 +186,21 @@ between regions 447 times, and two branches that share only the trunk down
 to ``clock_split`` differ by 12.8 ps at FF. Stitching each region on its own
 would save most of those 538 buffers; the scan stitch was not changed.
 
-Not checked in R4: ``signoff run`` in full, DRC, IR drop and power.
+Sign-off groups on R4
+---------------------
+
+``signoff run --only slack,electrical,parasitics`` on R4's first final
+database passed slack (setup +5.2 ps, hold +9.7 ps) and parasitics, and
+failed electrical::
+
+    fail slew/func/SS: 7 pins over; worst place6568/A 0.3494 ns (at most 0.32), place6645/A 0.3436 ns (at most 0.32)
+
+The flow's own extraction shows the same seven pins, on routed high-fanout
+nets that global route's repair had left inside its 20 ps margin. The hold
+ECO stage now runs ``repair_design`` when any pin is over the limit (four
+cells resized, one buffer added, then no pin over), and on the database it
+gave ``signoff run`` passed electrical, slack (setup +4.8 ps, hold +9.7 ps),
+routing, placement, grid, clocks, sdc, constrained, exceptions, corners,
+macros, structure, crossings, equiv, power (45.49 mW) and ir. Its DRC and
+LVS were first run on a stale GDS and are left to the release run; the
+bench groups ran in CI instead.

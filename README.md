@@ -12,9 +12,9 @@ sequence tables. The block is built flat in ASAP7 at 1,125 MHz (888.9 ps) at
 the SS corner, with ten SRAM macros, and handed to the chip as a 132.30 um
 square hard block (see the Imandra-PIF Integration Notes in `doc/`).
 
-![Clock trunk and regions (run R3)](doc/pif_layout.png)
+![Clock trunk and regions (run R5)](doc/pif_layout.png)
 
-Run R3 after the clock tree stage: registers of lane 0 (green), lane 1
+Run R5 after the clock tree stage: registers of lane 0 (green), lane 1
 (yellow), the ungated control (magenta) and the pass-through strips (dark
 magenta), the eight buffer macros in their lanes' colours, the table macros
 (red), and the trunk of both clocks (cyan). Drawn by `flow/scripts/image.tcl`
@@ -22,19 +22,18 @@ with `IMAGE_MODE=trunk`.
 
 ## Targets and results
 
-The figures come from run R3, one `make signoff` from a clean checkout of
-commit 381f4ab, synthesis to GDS, views, sign-off and the project's own
-checks, in 89.8 minutes at eight threads. `signoff run` passes on it:
-**SIGNOFF PASS pif: 28 passed** (both modes, SS, TT and FF, extracted
-parasitics). Its first sign-off pass failed only the `signoff/pending` rows
-that had nothing left to fail; with them removed (commit 8501cea) the same
-target ran again on the unchanged database and gave the pass. One target of
-the specification is still missed, and the project's own check of it fails,
-so `make signoff` exits with an error and the block is not signed off: the
-insertion delay at SS is 284.1 to 374.3 ps against 280 to 350 ps (see Open
-items and `signoff/pending`). Every other target in the table below is met.
-The block is flat, so the sign-off timing is the flat timing of the whole
-design.
+Release 1.0 is commit 0baf0ad. Its figures come from run R5, one
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout of that
+commit, with an empty build folder and an empty HOME: synthesis to GDS, both
+clock latency ECO passes, the hold ECO, views, sign-off and every own check,
+in 124.0 minutes. `signoff run` gives **SIGNOFF PASS pif: 28 passed**
+(both modes, SS, TT and FF, extracted parasitics), and every own check
+passes, so the block is signed off. The release commit still listed the
+insertion window in `signoff/pending`; with the clock check passing in R5,
+that row is removed and the file is empty. The record is
+`runs/r5_release.rst`, and `runs/signoff.csv` holds the figures that
+sign-off wrote. The block is flat, so the sign-off timing is the flat timing
+of the whole design.
 
 RTL freeze is declared at commit aeb1ba6, with the outline fixed at a core of
 127.98 um square (474 rows) inside a 132.30 um die, 17,503 um2. Later RTL
@@ -42,60 +41,51 @@ changes need a reason from a report, a review or a failing test. One has
 followed: commit 793fbaf takes the core reset out of the training staging
 register's clock gates, on the failing run `+test=core_reset`.
 
-Figures from run R3 come from `signoff run` on its final database (its
-report and `runs/signoff.csv`), or from the project's own scripts named in
-the row, run by `make signoff` on the same database. SRAM timing and power
-rest on typical-only views and the macros' stated figures, so those paths
-and that power are estimates.
+Figures come from `signoff run` on R5's final database (its report and
+`runs/signoff.csv`), or from the project's own scripts named in the row, run
+by `make signoff` on the same database. SRAM timing and power rest on
+typical-only views and the macros' stated figures, so those paths and that
+power are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup slack at SS, both modes | >= 0 | +17.5 ps (`func`), +4,805 ps (`shift`) | R3, 381f4ab |
-| hold slack at FF, both modes | >= 0 | +3.7 ps | R3, 381f4ab |
+| setup slack at SS, both modes | >= 0 | +4.8 ps (`func`), +4,790.7 ps (`shift`) | R5, 0baf0ad |
+| hold slack at FF, both modes | >= 0 | +9.7 ps | R5, 0baf0ad |
 | placed WNS before the first route | >= -44 ps | 0 (worst path +111.1 ps) | P2, 78da2d0 |
-| insertion delay, every flop and macro clock pin (SS) | 280 to 350 ps | 284.1 to 374.3 ps, **missed** (`scripts/clock_regions.tcl`) | R3, 381f4ab |
-| skew across regions and macros | 80 ps | 43.5 ps at SS, 50.5 ps at FF (`scripts/clock_regions.tcl`); 50.6 ps in sign-off | R3, 381f4ab |
-| regional gate clock pins | within 130 ps | 80.3 ps at SS | R3, 381f4ab |
-| flops outside the pass-through behind a clock gate | >= 85% | 94.9% (`scripts/gated_share.py`) | R3, 381f4ab |
-| SLVT share of cells | <= 25% | 0% (`scripts/slvt_share.py`) | R3, 381f4ab |
+| insertion delay, every flop and macro clock pin (SS) | 280 to 350 ps | 283.1 to 348.6 ps in `func` and `shift`; `pclk` 291.5 to 339.7 ps (`scripts/clock_regions.tcl`) | R5, 0baf0ad |
+| skew across regions and macros | 80 ps | 21.9 ps at SS, 33.1 ps at FF (`scripts/clock_regions.tcl`); 52.4 ps in sign-off | R5, 0baf0ad |
+| regional gate clock pins | within 130 ps | 75.8 ps at SS | R5, 0baf0ad |
+| flops outside the pass-through behind a clock gate | >= 85% | 94.9% (`scripts/gated_share.py`) | R5, 0baf0ad |
+| SLVT share of cells | <= 25% | 0.0%, 5 of 44,070 cells (`scripts/slvt_share.py`) | R5, 0baf0ad |
 | utilization at floorplan | 48% | 47.96% | R1, 6f673d3 (outline unchanged since) |
-| static IR drop | 3% per rail | 0.58% (4.04 mV), supplies ideal at the block's M6 pins | R3, 381f4ab |
-| power on the workload | | 43.49 mW, 32.0 mW of it the macros | R3, 381f4ab |
-| idle standard-cell power | <= 18% of full load | 11.1% (`scripts/power_activity.py`, `scripts/idle_power.py`) | R3, 381f4ab |
-| no control output unknown after reset (four-state) | none | none in 300 cycles (`scripts/xcheck.py`, final netlist) | R3, 381f4ab |
-| pass-through structure | two flops per bit | 513 of 513 bits (`scripts/passthrough_structure.py`) | R3, 381f4ab |
-| scan shift through every chain | all chains | 8 chains of 630 to 631 flops (`scripts/scan_shift_sim.py`) | R3, 381f4ab |
-| DRC, LVS | clean | clean; DRC on 40 of 196 windows, 15,150 markers in 13 rules that stock blocks break | R3, 381f4ab |
-| router violations, overflow | 0 | 0, 0 | R3, 381f4ab |
-| coverage on the RTL | 90% of lines and branches | 99.3%, 98.0% | R3, 381f4ab |
-| payload per superframe (T = 64, P = 32) | 3,906 | 3,906 (`+test=workload`) | R3, 381f4ab |
-| pass-through | 2 cycles | 2 (`+test=workload`) | R3, 381f4ab |
-| mapper latency | <= 10 cycles | 10 (`+test=workload`) | R3, 381f4ab |
-| placed instances | about 48,000 planned | 47,539 with taps (43,529 cells) | R3, 381f4ab |
+| static IR drop | 3% per rail | 0.70% (4.92 mV), supplies ideal at the block's M6 pins | R5, 0baf0ad |
+| power on the workload | | 45.49 mW, 32.0 mW of it the macros | R5, 0baf0ad |
+| idle standard-cell power | <= 18% of full load | 15.1%, 4.74 of 31.37 mW at SS (`scripts/power_activity.py`, `scripts/idle_power.py`) | R5, 0baf0ad |
+| no control output unknown after reset (four-state) | none | none in 300 cycles (`scripts/xcheck.py`, final netlist) | R5, 0baf0ad |
+| pass-through structure | two flops per bit | 513 of 513 bits (`scripts/passthrough_structure.py`) | R5, 0baf0ad |
+| scan shift through every chain | all chains | 8 chains of 630 to 631 flops (`scripts/scan_shift_sim.py`) | R5, 0baf0ad |
+| hand-off views agree | | LEF, netlist, 2 Liberty models and 2 constraint sets agree; the check fails on 4 bad copies (`scripts/check_views.py`) | R5, 0baf0ad |
+| DRC, LVS | clean | clean; DRC on 40 of 196 windows, 15,729 markers in 13 rules that stock blocks break | R5, 0baf0ad |
+| router violations, overflow | 0 | 0, 0 | R5, 0baf0ad |
+| coverage on the RTL | 90% of lines and branches | 99.3%, 98.0% | R5, 0baf0ad |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | R5, 0baf0ad |
+| payload per superframe (T = 64, P = 32) | 3,906 | 3,906 (`+test=workload`) | R5, 0baf0ad |
+| pass-through | 2 cycles | 2 (`+test=workload`) | R5, 0baf0ad |
+| mapper latency | <= 10 cycles | 10 (`+test=workload`) | R5, 0baf0ad |
+| placed instances | about 48,000 planned | 48,080 with taps (44,070 cells) | R5, 0baf0ad |
 
 The SDC sets no `set_max_transition -clock_path`, so the project has no own
 check of clock pin slew; sign-off's electrical check covers the slew limits.
 
+How the insertion window was closed is in `runs/r4_clock_closure.rst`: the
+tree stage splits spread branches into clusters and feeds each lane's outer
+branches through one crossing buffer, and a clock latency ECO after detailed
+routing re-centres, on the extracted wires, every branch with less than 3 ps
+of room. The hold ECO stage repairs slew and setup on the routed database
+before it mends hold (`runs/r2_eco_hold.rst`, `runs/r4_clock_closure.rst`).
+
 ## Open items
 
-- Insertion delay at SS (run R3): 284.1 to 374.3 ps against 280 to 350 ps.
-  The outer north branch of each lane is fed by a repeater net that the
-  router takes round the macros, and ends at 374.3 and 371.5 ps; nine more
-  branches end 0.4 to 6.6 ps over 350 ps. Each branch spans 41.8 to 71.4 ps
-  from its earliest early to its latest late arrival against the 70 ps
-  window, and the routed branches sit 2.3 ps earlier to 29.6 ps later than
-  the tree stage's estimate, on which it centres them. The two table
-  staging gates drive flops on both sides of lane 0's macro column, which
-  makes their branches about as wide as the window. A rebalance on global
-  routes (after R1) and repeaters placed at the macro channels (after R3)
-  were tried and are not in the flow (runs/r1_clock_recheck.rst,
-  runs/r3_signoff.rst).
-- Hold at FF is met by 3.7 ps. The hold ECO stage, tried on R2's routed
-  database with 19 endpoints, left 230 router violations after a retry and
-  stopped, so a later database that needs it cannot yet be mended by it.
-- Static IR drop is computed with ideal supplies at the block's 24 M6 pin
-  shapes per rail; the chip's bumps are not known here.
-- sign-off's DRC ran on 40 of the die's 196 windows (its default draw).
 - One mutant survives (29 of 30 caught): `u_control.state[0]` stuck at 0 in
   the accept term makes the core copy the held APB request a second time,
   in the cycle after it accepts it. The APB side changes that request only
@@ -105,6 +95,28 @@ check of clock pin slew; sign-off's electrical check covers the slew limits.
   holds a write across the end of a core reset (released with, before and
   after the APB reset) and checks the outcome that the interface gives; it
   passes on the design and on the mutant alike.
+- The table staging words' clusters (16 flops, up to 57 by 34 um) are 50 to
+  63 ps wide at SS and end 1 to 3 ps inside the insertion window after the
+  clock ECO. The span limit of the tree stage's clusters does not apply
+  below 32 flops, and the staging flops are not placed beside the training
+  table (design review C5).
+- The clock latency ECO centres branches without looking at data slack; it
+  changes only branches with less than 3 ps of room, and the hold ECO stage
+  repairs setup and slew after it (design review C3).
+- Scan chains are stitched by location and cross between clock regions 447
+  times; those hops took 538 of R3's tree-stage hold buffers. Stitching each
+  region on its own was not tried.
+- Static IR drop is computed with ideal supplies at the block's 24 M6 pin
+  shapes per rail; the chip's bumps are not known here. The abstract LEF
+  obstructs M7 over the whole die, above the M6 supply pins too, which has
+  not been tried at the chip level.
+- sign-off's DRC runs on 40 of the die's 196 windows (its default draw).
+- Read by OpenSTA in `shift`, the flops behind clock gates are untimed,
+  since OpenSTA passes no rising edge through a gate whose SE is held at 1;
+  `signoff run` times them. Skew between the two clock pins in `shift` is
+  not analysed.
+- Runs repeat at a fixed thread count; the clock ECO's result at another
+  thread count was not compared.
 
 ## Layout of the repository
 
