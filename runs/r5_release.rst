@@ -84,6 +84,7 @@ and routed 6 nets again.
 
 Setup at SS is 12.7 ps below R3's, since the lane path that detailed routing
 left at -23.4 ps is mended only to +4.8 ps by the hold ECO stage's setup
-repair. Hold is 6.0 ps better. The idle share rose from 11.1% to 15.1% with
-the added clock buffers and delay cells, which run in idle too. Picture:
+repair. Hold is 6.0 ps better. The idle share rose from 11.1% to 15.1%; the
+added clock buffers and delay cells, which toggle in idle too, are the likely
+cause, which was not traced. Picture:
 ``runs/r5_final.png``. Not run: ``signoff run --release``.
