@@ -234,11 +234,19 @@ own-passthrough: $(FINAL).v
 own-scan-shift: $(FINAL).v
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $< --chains $(FLOW_BUILD)/scan_chains.txt --work $(OWN)/scan
 
-# Hold buffers of the final database by class, with hold slack at FF
+# Hold buffers of the final database by class, with hold slack at FF, area and
+# power, then the median hold path of four classes term by term. The power takes
+# the activity that make signoff leaves: the full-load and idle simulations of
+# own-idle-power and the sign-off tool's workload activity.
 .PHONY: hold-classes
 hold-classes: $(FINAL).odb
-	HOLD_DB=$(FINAL).odb HOLD_SPEF=$(FINAL).spef $(OPENROAD) -no_init -no_splash -threads $(THREADS) \
+	HOLD_DB=$(FINAL).odb HOLD_SPEF=$(FINAL).spef \
+	HOLD_FULL_ACTIVITY=$(OWN)/power/full.vcd HOLD_IDLE_ACTIVITY=$(OWN)/power/idle.vcd \
+	HOLD_WORKLOAD_ACTIVITY=build/signoff/pif/activity/activity.tcl \
+		$(OPENROAD) -no_init -no_splash -threads $(THREADS) \
 		-exit scripts/hold_buffer_classes.tcl | grep -v '^\[' | tee $(FLOW_BUILD)/reports/hold_classes.rpt
+	HOLD_DB=$(FINAL).odb HOLD_SPEF=$(FINAL).spef $(OPENROAD) -no_init -no_splash -threads $(THREADS) \
+		-exit scripts/hold_path_terms.tcl | grep -v '^\[' | tee $(FLOW_BUILD)/reports/hold_path_terms.rpt
 
 # Drop under a chip grid of M8 straps at several pitches per net, on the placed database
 CHIP_PITCHES ?= 0 5.4 10.8 21.6 32.4 43.2
