@@ -24,18 +24,25 @@ proc signal_inputs {inst} {
   return $inputs
 }
 
+# The clock port behind a clock pin, and the pin's clock region, which is the
+# regional gate that it hangs from (lane0, lane1, table) or else the port
 proc clock_root {iterm} {
   set net [$iterm getNet]
+  set region ""
   while {$net ne "NULL"} {
     set ports [$net getBTerms]
     if {[llength $ports]} {
-      return [[lindex $ports 0] getName]
+      set root [[lindex $ports 0] getName]
+      return [list $root [expr {$region eq "" ? $root : $region}]]
     }
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
       break
     }
     set inst [$driver getInst]
+    if {$region eq "" && [regexp {^u_(lane0|lane1|table)_gate\.} [$inst getName] -> gate]} {
+      set region $gate
+    }
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL"} {
       set inputs [signal_inputs $inst]
@@ -137,6 +144,7 @@ proc port_center {name} {
 # stand-in load, and that connection is undone here.
 set flops {}
 set clock_flops [dict create]
+set region_flops [dict create]
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL"} {
     continue
@@ -156,11 +164,13 @@ foreach inst [$block getInsts] {
     remove_unloaded $stand_in
   }
   lappend flops $name
-  set clock($name) [clock_root [$inst findITerm CLK]]
+  lassign [clock_root [$inst findITerm CLK]] clock($name) region($name)
   set location($name) [center $inst]
   dict incr clock_flops $clock($name)
+  dict incr region_flops $region($name)
 }
 puts "scan flops by clock: $clock_flops"
+puts "scan flops by clock region: $region_flops"
 
 # Synchronizers
 # A first stage samples a register of the other clock and feeds one flop of its
@@ -171,7 +181,7 @@ set first_stages {}
 foreach name $flops {
   set inst [$block findInst $name]
   set source [source_register [$inst findITerm D]]
-  if {$source eq "" || [clock_root [[$block findInst $source] findITerm CLK]] eq $clock($name)} {
+  if {$source eq "" || [lindex [clock_root [[$block findInst $source] findITerm CLK]] 0] eq $clock($name)} {
     continue
   }
   set loads [reached_pins [$inst findITerm QN]]
@@ -202,62 +212,32 @@ foreach name $flops {
 # The scan ports are timed on core_clk, the clock with most flops, so every
 # chain starts and ends on it. The flops of each other clock form one block,
 # which goes whole into one chain, between two lockup latches. Every other
-# block is a single flop or synchronizer pair.
+# block is a single flop or synchronizer pair, and is grouped by clock region.
 set main_clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $clock_flops] 0]
-set blocks {}
+set region_items [dict create]
 set other_items [dict create]
 foreach item $items {
-  set root $clock([lindex $item 0])
-  if {$root eq $main_clock} {
-    lassign $location([lindex $item 0]) x y
-    lappend blocks [list [list $item] $x $y]
+  set first [lindex $item 0]
+  if {$clock($first) eq $main_clock} {
+    dict lappend region_items $region($first) $item
   } else {
-    dict lappend other_items $root $item
+    dict lappend other_items $clock($first) $item
   }
-}
-dict for {root group} $other_items {
-  set x 0
-  set y 0
-  set names [concat {*}$group]
-  foreach name $names {
-    incr x [lindex $location($name) 0]
-    incr y [lindex $location($name) 1]
-  }
-  lappend blocks [list $group [expr {$x / [llength $names]}] [expr {$y / [llength $names]}]]
 }
 
 proc block_size {entry} {
   return [llength [concat {*}[lindex $entry 0]]]
 }
 
-# Strips
-# Blocks are sorted by x and cut into one strip a chain, and chain lengths
-# differ by one flop at most. A block that would overrun a chain waits for the
-# next one, and the blocks after it fill its place.
-set chains 0
-while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
-  incr chains
-}
-set total [llength $flops]
-set queue [lsort -integer -index 1 $blocks]
-set parts {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set target [expr {$total / $chains + ($chain < $total % $chains)}]
-  set part {}
-  set count 0
-  while {$count < $target} {
-    set index 0
-    while {$index < [llength $queue] && [block_size [lindex $queue $index]] > $target - $count} {
-      incr index
-    }
-    if {$index == [llength $queue]} {
-      error "chain $chain can't be filled to $target flops"
-    }
-    lappend part [lindex $queue $index]
-    incr count [block_size [lindex $queue $index]]
-    set queue [lreplace $queue $index $index]
+proc centre {items} {
+  set names [concat {*}$items]
+  set x 0
+  set y 0
+  foreach name $names {
+    incr x [lindex $::location($name) 0]
+    incr y [lindex $::location($name) 1]
   }
-  lappend parts $part
+  return [list [expr {$x / [llength $names]}] [expr {$y / [llength $names]}]]
 }
 
 # Path building
@@ -347,32 +327,174 @@ proc shorten {items start end {window 40}} {
   return $items
 }
 
+# Sequence
+# The regions of the main clock follow one another from west to east by their
+# centre, and each runs in a serpentine of its own. A chain cut from this
+# sequence then holds one region, or the end of one and the start of the next.
+# A hop between regions has no lockup latch, since both ends are on the main
+# clock, but the regional gates skew it and hold repair buffers it.
+set region_order {}
+dict for {key group} $region_items {
+  lappend region_order [list $key [lindex [centre $group] 0]]
+}
+set sequence {}
+foreach entry [lsort -integer -index 1 $region_order] {
+  foreach item [order_serpentine [dict get $region_items [lindex $entry 0]]] {
+    lappend sequence [list [list $item] {*}[point $item]]
+  }
+}
+
+# Another clock's block goes in between the two neighbouring blocks nearest
+# its centre, at a region change if there is one, so that its lockup hops stand
+# in for a crossing.
+dict for {root group} $other_items {
+  set middle [centre $group]
+  set gaps {}
+  set changes {}
+  for {set index 0} {$index < [llength $sequence] - 1} {incr index} {
+    lappend gaps $index
+    if {$region([lindex $sequence $index 0 0 0]) ne $region([lindex $sequence $index+1 0 0 0])} {
+      lappend changes $index
+    }
+  }
+  if {[llength $changes]} {
+    set gaps $changes
+  }
+  set best 0
+  set best_distance inf
+  foreach index $gaps {
+    set length [expr {[distance [lrange [lindex $sequence $index] 1 2] $middle]
+      + [distance [lrange [lindex $sequence $index+1] 1 2] $middle]}]
+    if {$length < $best_distance} {
+      set best_distance $length
+      set best $index
+    }
+  }
+  set sequence [linsert $sequence $best+1 [list $group {*}$middle]]
+}
+
+# Chain shares
+# The sequence is cut into one share a chain, and chain lengths differ by one
+# flop at most. A block that would overrun a chain waits for the next one, and
+# the blocks after it fill its place.
+set chains 0
+while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
+  incr chains
+}
+set total [llength $flops]
+set queue $sequence
+set parts {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set target [expr {$total / $chains + ($chain < $total % $chains)}]
+  set part {}
+  set count 0
+  while {$count < $target} {
+    set index 0
+    while {$index < [llength $queue] && [block_size [lindex $queue $index]] > $target - $count} {
+      incr index
+    }
+    if {$index == [llength $queue]} {
+      error "chain $chain can't be filled to $target flops"
+    }
+    lappend part [lindex $queue $index]
+    incr count [block_size [lindex $queue $index]]
+    set queue [lreplace $queue $index $index]
+  }
+  lappend parts $part
+}
+
 # Order in each chain
-# The main clock's items run in a serpentine over the strip, north and south
-# in turn, and are then shortened. Another clock's block goes in where it adds
-# the least wire, ordered by nearest neighbour from there and shortened.
+# Each region's share of a chain is one piece. A piece runs in a serpentine,
+# whichever way round ends nearer the next piece, and is then shortened between
+# its ends. The pieces go in the order that gives the least wire from scan input
+# to scan output, which leaves the count of region crossings as it is.
+proc order_piece {items start end} {
+  set forward [order_serpentine $items]
+  set backward [lreverse $forward]
+  set forward_cost [expr {[distance $start [point [lindex $forward 0]]]
+    + [distance [point [lindex $forward end]] $end]}]
+  set backward_cost [expr {[distance $start [point [lindex $backward 0]]]
+    + [distance [point [lindex $backward end]] $end]}]
+  if {$backward_cost < $forward_cost} {
+    set forward $backward
+  }
+  return [shorten $forward $start $end]
+}
+
+proc path_length {points} {
+  set length 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    incr length [distance $from $to]
+  }
+  return $length
+}
+
+proc permutations {list} {
+  if {[llength $list] < 2} {
+    return [list $list]
+  }
+  set result {}
+  foreach element $list {
+    foreach rest [permutations [lsearch -all -inline -not -exact $list $element]] {
+      lappend result [concat [list $element] $rest]
+    }
+  }
+  return $result
+}
+
 set order {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set main_items {}
+  set pieces [dict create]
   set others {}
   foreach entry [lindex $parts $chain] {
-    if {$clock([lindex $entry 0 0 0]) eq $main_clock} {
-      lappend main_items {*}[lindex $entry 0]
+    set first [lindex $entry 0 0 0]
+    if {$clock($first) eq $main_clock} {
+      dict lappend pieces $region($first) {*}[lindex $entry 0]
     } else {
       lappend others $entry
     }
   }
-  if {[llength $main_items] < 2} {
+  if {[llength [concat {*}[dict values $pieces]]] < 2} {
     error "chain $chain has too few $main_clock flops to start and end on"
   }
   set input [port_center "scan_in\[$chain\]"]
   set output [port_center "scan_out\[$chain\]"]
-  set sequence [shorten [order_serpentine $main_items] $input $output]
+  set best_length inf
+  foreach regions [permutations [dict keys $pieces]] {
+    set candidate {}
+    set start $input
+    foreach key $regions next [lrange $regions 1 end] {
+      set end [expr {$next eq "" ? $output : [centre [dict get $pieces $next]]}]
+      set piece [order_piece [dict get $pieces $key] $start $end]
+      lappend candidate {*}$piece
+      set start [point [lindex $piece end]]
+    }
+    set length [path_length [concat [list $input] [lmap item $candidate {point $item}] [list $output]]]
+    if {$length < $best_length} {
+      set best_length $length
+      set sequence $candidate
+    }
+  }
+
+  # Another clock's block goes in where it adds the least wire, at a region
+  # change if the chain has one, so that it adds one crossing rather than two.
+  # It is ordered by nearest neighbour from there and shortened.
   foreach entry $others {
     lassign $entry group x y
+    set gaps {}
+    set changes {}
+    for {set index 0} {$index < [llength $sequence] - 1} {incr index} {
+      lappend gaps $index
+      if {$region([lindex $sequence $index end]) ne $region([lindex $sequence $index+1 0])} {
+        lappend changes $index
+      }
+    }
+    if {[llength $changes]} {
+      set gaps $changes
+    }
     set best 0
     set best_cost inf
-    for {set index 0} {$index < [llength $sequence] - 1} {incr index} {
+    foreach index $gaps {
       set before [point [lindex $sequence $index]]
       set after [point [lindex $sequence $index+1]]
       set cost [expr {[distance $before [list $x $y]] + [distance [list $x $y] $after] - [distance $before $after]}]
@@ -472,21 +594,38 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $description
 
 # Report
+# A crossing is a hop between flops of two clock regions, the lockup hops
+# included.
 set report [open $reports/scan_chains.rpt w]
 puts $report "scan flops $total in $chains chains, lockup latches [llength $lockups]"
+puts $report "scan flops by clock region: [join [lmap {key count} $region_flops {list $key $count}] {, }]"
 puts $report ""
-puts $report [format "%-5s %6s %7s %8s  %-44s %s" chain length lockups wire_um first last]
+puts $report [format "%-5s %6s %7s %9s %8s  %-44s %s" chain length lockups crossings wire_um first last]
+set crossings {}
+set total_wire 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set names [lindex $order $chain]
+  foreach launch [lrange $names 0 end-1] capture [lrange $names 1 end] {
+    if {$region($launch) ne $region($capture)} {
+      lappend crossings [list $chain $launch $capture]
+    }
+  }
   set points [concat [list [port_center "scan_in\[$chain\]"]] \
     [lmap name $names {set location($name)}] [list [port_center "scan_out\[$chain\]"]]]
-  set wire 0
-  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
-    incr wire [distance $from $to]
-  }
-  puts $report [format "%-5d %6d %7d %8.1f  %-44s %s" $chain [llength $names] \
-    [llength [lsearch -all -index 0 $lockups $chain]] [expr {double($wire) / $dbu}] \
-    [lindex $names 0] [lindex $names end]]
+  set wire [path_length $points]
+  incr total_wire $wire
+  puts $report [format "%-5d %6d %7d %9d %8.1f  %-44s %s" $chain [llength $names] \
+    [llength [lsearch -all -index 0 $lockups $chain]] [llength [lsearch -all -index 0 $crossings $chain]] \
+    [expr {double($wire) / $dbu}] [lindex $names 0] [lindex $names end]]
+}
+puts $report [format "%-5s %6d %7d %9d %8.1f" total $total [llength $lockups] [llength $crossings] \
+  [expr {double($total_wire) / $dbu}]]
+
+puts $report ""
+puts $report "region crossings"
+foreach entry $crossings {
+  lassign $entry chain launch capture
+  puts $report "  chain $chain: $launch ($region($launch)) to $capture ($region($capture))"
 }
 
 puts $report ""
