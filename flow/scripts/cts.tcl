@@ -290,9 +290,12 @@ proc add_branch {taps name tap_net tap_location pins {master ""}} {
 
 # Clusters
 # A spread branch is split at the median of its longer side until each part
-# holds 250 pins or fewer and spans 50 um or less, half width plus half
-# height, or has fewer than 32 pins. A subtree that the builder stretches over a wider area comes out 20
-# to 25 ps wider than a compact one (run R3).
+# holds 250 pins or fewer and spans 50 um or less, width plus height. The span
+# limit holds at any size, and only a part of fewer than 16 pins is left whole,
+# so that no branch root drives fewer than 8. A subtree that the builder
+# stretches over a wider area comes out 20 to 25 ps wider than a compact one
+# (run R3). Table staging clusters of 16 pins over 57 by 34 um were 50 to 63 ps
+# wide at SS and left the window after routing in run R7.
 proc span {pins} {
   set xs [lmap pin $pins {lindex [pin_xy $pin] 0}]
   set ys [lmap pin $pins {lindex [pin_xy $pin] 1}]
@@ -302,7 +305,7 @@ proc span {pins} {
 
 proc clusters {pins} {
   lassign [span $pins] width height
-  if {[llength $pins] < 32 || ([llength $pins] <= 250 && $width + $height <= 50.0)} {
+  if {[llength $pins] < 16 || ([llength $pins] <= 250 && $width + $height <= 50.0)} {
     return [list $pins]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -398,8 +401,8 @@ dict for {group pins} $ungated {
 }
 
 # Spread gates
-# A fine gate whose flops lie far apart, such as a table staging word, drives
-# one branch root for each cluster of them through a fanout buffer beside it.
+# A fine gate whose flops lie far apart drives one branch root for each
+# cluster of them through a fanout buffer beside it.
 # Driven by the gate alone, the long feeds came 40 ps late.
 set split_gates {}
 foreach iterm [dict get $ungated gates] {

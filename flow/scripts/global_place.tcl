@@ -49,6 +49,134 @@ foreach {direction prefix} {west rx east fec} {
 }
 puts "pass-through registers held at their pins: [llength $held]"
 
+# Training table staging register
+# Each staging flop drives one write data pin of the training table through an
+# inverter. Placed freely, the flops of a word spread around the table over up
+# to 57 by 34 um, and their clock clusters with them. Each flop is set in the
+# channel in front of the pins instead, as a slice with the cell that drives
+# its D pin and the inverter to its table pin: the inverter at the table's
+# halo, then the flop, then the D cell. The slices follow the pins' order,
+# three to a row, in the rows around the middle of the pins, two sites apart.
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[[$other getMTerm] getIoType] eq "OUTPUT"} {
+      return [$other getInst]
+    }
+  }
+  error "[[$iterm getInst] getName] [[$iterm getMTerm] getName] has no driving cell"
+}
+
+proc output_loads {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      lappend loads {*}[lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
+    }
+  }
+  return $loads
+}
+
+set training {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set training $inst
+  }
+}
+if {$training eq {}} {
+  error "no training table found"
+}
+set slices {}
+foreach flop [$block getInsts] {
+  if {![string match u_tables.g_stage*.stage_data* [$flop getName]]} {
+    continue
+  }
+  set data_cell [driver_of [$flop findITerm D]]
+  if {[lmap load [output_loads $data_cell] {$load getInst}] ne [list $flop]} {
+    error "the cell at the D pin of [$flop getName] drives other pins too"
+  }
+  set slice {}
+  foreach load [output_loads $flop] {
+    foreach pin [output_loads [$load getInst]] {
+      if {[$pin getInst] eq $training} {
+        lassign [$pin getAvgXY] found x y
+        set slice [list $y [$load getInst] $flop $data_cell]
+      }
+    }
+  }
+  if {![llength $slice]} {
+    error "[$flop getName] drives no training table pin through one cell"
+  }
+  lappend slices $slice
+}
+if {[llength $slices] == 0} {
+  error "no training table staging flops found"
+}
+set slices [lsort -integer -index 0 $slices]
+set pin_middle [expr {([lindex $slices 0 0] + [lindex $slices end 0]) / 2}]
+
+set table_box [$training getBBox]
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= [$table_box xMin] && [$box xMax] > [$table_box xMin] - 5 * $dbu
+      && [$box yMin] >= [$table_box yMin] && [$box yMax] <= [$table_box yMax]} {
+    lappend rows [list [$box yMin] $row]
+  }
+}
+set rows [lsort -integer -index 0 $rows]
+set per_row 3
+set count [expr {([llength $slices] + $per_row - 1) / $per_row}]
+set middle 0
+foreach entry $rows {
+  if {[lindex $entry 0] + $row_height / 2 < $pin_middle} {
+    incr middle
+  }
+}
+set first [expr {max(0, min([llength $rows] - $count, $middle - $count / 2))}]
+set rows [lrange $rows $first [expr {$first + $count - 1}]]
+if {[llength $rows] < $count} {
+  error "the channel in front of the training table has [llength $rows] rows, the staging register needs $count"
+}
+
+# Endcaps and taps already in those rows, as x ranges by row
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+set gap [expr {2 * [[[lindex $rows 0 1] getSite] getWidth]}]
+set index 0
+foreach entry $rows {
+  lassign $entry y row
+  set x [[$row getBBox] xMax]
+  set taken [expr {[dict exists $fixed $y] ? [dict get $fixed $y] : {}}]
+  foreach slice [lrange $slices $index [expr {$index + $per_row - 1}]] {
+    foreach inst [lrange $slice 1 end] {
+      set width [[$inst getMaster] getWidth]
+      set x [expr {$x - $width}]
+      foreach range [lsort -integer -decreasing -index 0 $taken] {
+        lassign $range west east
+        if {$x < $east && $x + $width > $west} {
+          set x [expr {min($x, $west - $width)}]
+        }
+      }
+      if {$x < [[$row getBBox] xMin]} {
+        error "no room for the staging register in [$row getName]"
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+    set x [expr {$x - $gap}]
+  }
+  incr index $per_row
+}
+puts "staging slices held in front of the training table: [llength $slices] in [llength $rows] rows"
+
 global_placement -timing_driven -routability_driven -density 0.55
 
 foreach inst $held {
