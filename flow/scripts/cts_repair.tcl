@@ -54,17 +54,19 @@ foreach port {core_clk pclk} {
 }
 
 # Timing repair
-# Setup is repaired at SS, hold at both corners with 15 ps of margin for the
-# extracted wires. scan_en is freed from its case analysis for the hold
-# repair, so that the chains' shift paths get hold buffers too. The fakeram
-# inputs need 50 ps of hold at every corner, and the keep-outs in front of
-# the macro pins leave room for those buffers. The repair needs about 7,700
-# hold buffers (pass-through and shift paths at FF), which is over the default
-# cap of 20% of the instances once the port budgets follow the tree, so the
-# cap is 30%.
+# Setup is repaired at SS, and hold at both corners with the 15 ps margin of
+# the global route stage (see there), in delay steps. On placement estimates
+# this repair leaves some paths short and others over; a margin of 5 ps here
+# left 650 more hold cells after the global route stage's repair than 15 ps
+# did, since that stage closes in small steps what this one leaves. scan_en
+# is freed from its case analysis for the hold repair, so that the chains'
+# shift paths get hold buffers too. The fakeram inputs need 50 ps of hold at
+# every corner, and the keep-outs in front of the macro pins leave room for
+# those buffers. The cap of hold buffers is 30% of the instances, since
+# release 1.1 needed about 8,000 BUFx2.
 repair_timing -setup -repair_tns 100 -setup_margin 0
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 30
+repair_hold_stepped 15 -allow_setup_violations -max_buffer_percent 30
 set_case_analysis [expr {$::env(STAGE_MODE) eq "shift"}] [get_ports scan_en]
 
 detailed_placement

@@ -6,85 +6,12 @@ read_corner_spef $build/5_2_clock.spef
 report_corners eco_before
 
 # Hold buffers past their need
-# The tree stage repairs hold on placement estimates, and on the rx_data inputs
-# it put up to six BUFx2 in series, 3,006 for 513 pins. Legalizing them along
-# the west strip spread them out, so on extracted wires those paths kept 70 to
-# 95 ps of hold at FF while the six buffers took 250 ps of the setup budget at
-# SS (run R5: rx_data[84], hold +79.7 ps, setup +4.8 ps). On every endpoint
-# short of setup room, buffers of the single-fanout tail of the path are taken
-# out while the hold slack left at both corners stays above the margin. The
-# first cell behind an input port stays, as the port's buffer.
-set trim_setup 60
-set trim_margin 25
-set trimmed {}
-proc single_load {pin} {
-  set net [get_nets -quiet -of_objects $pin]
-  expr {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 1
-    && ![llength [get_ports -quiet -of_objects $net]]}
-}
-set short_endpoints {}
-foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 \
-    -endpoint_path_count 1 -slack_max $trim_setup] {
-  lappend short_endpoints [get_full_name [get_property $path endpoint]]
-}
-foreach endpoint [lsort -unique $short_endpoints] {
-  # An output port has no hold buffer of its own to spare, so it is skipped.
-  set endpoint [get_pins -quiet $endpoint]
-  if {![llength $endpoint]} {
-    continue
-  }
-  set room {}
-  set delays {}
-  foreach scene {fast slow} {
-    set hold_path [lindex [find_timing_paths -path_delay min -scenes $scene -to $endpoint] 0]
-    if {$hold_path eq ""} {
-      set room {}
-      break
-    }
-    lappend room [expr {[get_property $hold_path slack] - $trim_margin}]
-    # Arrival at each buffer output, from the endpoint back
-    set arrivals {}
-    foreach point [lreverse [get_property $hold_path points]] {
-      lappend arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
-    }
-    lappend delays $arrivals
-  }
-  if {[llength $room] != 2 || [lindex $room 0] <= 0 || [lindex $room 1] <= 0} {
-    continue
-  }
-  lassign $room room_fast room_slow
-  lassign $delays fast_arrivals slow_arrivals
-  set fast_pins [dict keys $fast_arrivals]
-  for {set index 1} {$index < [llength $fast_pins]} {incr index} {
-    set pin [lindex $fast_pins $index]
-    set cell [get_cells -quiet -of_objects [get_pins -quiet $pin]]
-    if {![llength $cell] || ![string match hold* [get_full_name $cell]]
-        || [get_property [get_pins $pin] direction] ne "output" || ![single_load [get_pins $pin]]} {
-      if {[llength $cell] && [get_property [get_pins -quiet $pin] direction] eq "output"} {
-        break
-      }
-      continue
-    }
-    set input [get_pins -of_objects $cell -filter "direction == input"]
-    if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $input]]]} {
-      break
-    }
-    # The buffer's share of the arrival, from its input net's driver to its output
-    set driver [lindex $fast_pins [expr {$index + 2}]]
-    if {![dict exists $slow_arrivals $pin] || ![dict exists $slow_arrivals $driver]} {
-      break
-    }
-    set delay_fast [expr {[dict get $fast_arrivals $pin] - [dict get $fast_arrivals $driver]}]
-    set delay_slow [expr {[dict get $slow_arrivals $pin] - [dict get $slow_arrivals $driver]}]
-    if {$delay_fast > $room_fast || $delay_slow > $room_slow} {
-      break
-    }
-    set room_fast [expr {$room_fast - $delay_fast}]
-    set room_slow [expr {$room_slow - $delay_slow}]
-    lappend trimmed [get_full_name $cell]
-  }
-}
-set trimmed [lsort -unique $trimmed]
+# The global route stage trims hold buffers on its own estimates. On the
+# extracted wires some paths still keep a whole cell over the need, and those
+# buffers are taken out here while every endpoint that they reach keeps 20 ps
+# at both corners, 8 ps over the mend threshold below, so that a path that is
+# trimmed is not mended again. Cells are only taken out here, never swapped.
+lassign [trim_hold_buffers 20] trimmed
 puts "hold buffers to take out: [llength $trimmed]"
 
 # Hold repair at FF

@@ -65,20 +65,20 @@ repair_electrical
 legalize
 
 # Setup at SS, hold at FF
-# The hold margin covers the step from routed estimates to extraction. The
-# paths into the table macros lost 25 ps in that step in run R1 and missed by
-# 9.7 ps, so the tables' clock pins get 20 ps more hold uncertainty for the
-# repair. scan_en is freed for the hold repair, so that the chains' shift
-# paths keep their buffers.
+# Sign-off needs hold slack of 0 at FF over the constraints' 10 ps of
+# uncertainty. The block keeps 10 ps over that, since the chip's flat timing
+# reads hold inside a block up to 6 ps worse than the block alone, and the
+# repair adds 5 ps for the step from routed estimates to extraction (6.2 ps
+# at the worst endpoint in run R9), so the margin is 15 ps. Release 1.1 gave
+# the table macros' clock pins 20 ps more, after the long staging wires into
+# the training table lost 25 ps in that step in run R1. The staging flops now
+# stand beside the table, and their paths took those 20 ps as overshoot (a
+# median of 34.6 ps at FF in R9), so they get the common margin, and the hold
+# ECO mends any that the extraction takes under. scan_en is freed for the
+# hold repair, so that the chains' shift paths keep their buffers.
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-set table_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram7_*" *] -filter "direction == input && is_clock"]
-if {[llength $table_clock_pins] != 2} {
-  error "expected the clock pins of two table macros, found [llength $table_clock_pins]"
-}
-set_clock_uncertainty -hold 30 $table_clock_pins
-repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 30
-unset_clock_uncertainty -hold $table_clock_pins
+repair_hold_stepped 15 -allow_setup_violations -max_buffer_percent 30
 set_case_analysis [expr {$::env(STAGE_MODE) eq "shift"}] [get_ports scan_en]
 legalize
 
@@ -125,9 +125,34 @@ legalize
 # it without giving up setup.
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_hold_stepped 10 -max_buffer_percent 30
 set_case_analysis [expr {$::env(STAGE_MODE) eq "shift"}] [get_ports scan_en]
 legalize
+
+# Hold buffers past their need
+# Taken out or made smaller down to the stage's hold margin at both corners.
+lassign [trim_hold_buffers 15] removed swapped
+estimate_parasitics -placement
+puts "hold buffers taken out: [llength $removed], made smaller: [expr {[llength $swapped] / 2}]"
+if {[llength $removed]} {
+  set count [llength [get_cells *]]
+  remove_buffers {*}$removed
+  if {$count - [llength [get_cells *]] != [llength $removed]} {
+    error "remove_buffers took out [expr {$count - [llength [get_cells *]]}] cells, not [llength $removed]"
+  }
+}
+foreach {name master} $swapped {
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+
+# The incremental router stops (GRT-0267) on the nets merged by taking a
+# buffer out, so the parasitics come from placement while cells change, and
+# the design is routed again from the start.
+detailed_placement
+tee -quiet -file $reports/global_route.grt.rpt {global_route -verbose \
+  -congestion_report_file $reports/global_route.congestion.rpt}
+estimate_parasitics -global_routing
+read_constraints
 check_placement
 
 # New buffers need their supply pins joined.

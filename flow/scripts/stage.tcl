@@ -22,6 +22,27 @@ foreach macro {fakeregfile_64x64 fakeram7_64x256 fakeram7_256x32} {
 # DFFHQN and DFFHQx4 have no place once the scan flops are in.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFHQN* DFFL* SDFL* *_ASAP7_75t_L}
 
+# Hold repair in delay steps
+# The kit's hold cells are barred with the rest of *xp*, but they give the
+# most hold delay per area: at FF, HB4xp67 adds about 47 ps, HB2xp67 23 ps and
+# HB1xp67 12 ps, against 12 ps from a BUFx2 of more area than HB1xp67.
+# repair_timing takes one buffer cell per call, the one with the most delay per
+# area, so each call is given one hold cell. The large steps go first and stop
+# short of the margin, and HB1xp67 closes the last 12 ps, so that a path ends
+# less than one small step over the margin.
+set hold_steps {HB4xp67_ASAP7_75t_R 36 HB2xp67_ASAP7_75t_R 12 HB1xp67_ASAP7_75t_R 0}
+
+proc repair_hold_stepped {margin args} {
+  set buffers [get_lib_cells {*/BUF* */HB*}]
+  foreach {cell short} $::hold_steps {
+    set_dont_use $buffers
+    unset_dont_use [get_lib_cells */$cell]
+    repair_timing -hold -hold_margin [expr {$margin - $short}] {*}$args
+  }
+  unset_dont_use $buffers
+  set_dont_use $::dont_use
+}
+
 proc load_netlist {} {
   read_lef $::platform/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
