@@ -87,7 +87,11 @@ legalize
 # meet their synchronizers and flops directly, and some chains end on a flop
 # or inverter at scan_out. buffer_ports skips inputs under case analysis, so
 # every port net that is not driven by a buffer or inverter, or does not feed
-# only those, gets a buffer at its pin.
+# only those, gets a buffer at its pin. An output's buffer drives the port
+# alone, and stands beside the driver when the net has other loads: a chain
+# may end on a crossbar select flop, and with the whole net behind a buffer at
+# scan_out[0] its select fanout took a 150 ps detour to the pin (run R10,
+# -59.5 ps at global route).
 set core [$block getCoreArea]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -109,8 +113,23 @@ foreach bterm [$block getBTerms] {
   set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax]) / double([$block getDbUnitsPerMicron])}]
   set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax]) / double([$block getDbUnitsPerMicron])}]
   set name port_buffer_[string map {[ _ ] {}} [$bterm getName]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -regexp [string map {[ \\[ ] \\]} [$net getName]]] \
-    -location [list $x $y] -buffer_name ${name}_ -net_name ${name}_net_
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -regexp [string map {[ \\[ ] \\]} [$net getName]]] \
+      -location [list $x $y] -buffer_name ${name}_ -net_name ${name}_net_
+  } else {
+    # Beside the driver when the net has other loads, which then keep a short net
+    if {[$net getITermCount] > 1} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [[$iterm getInst] getLocation] x y
+          set x [expr {$x / double([$block getDbUnitsPerMicron])}]
+          set y [expr {$y / double([$block getDbUnitsPerMicron])}]
+        }
+      }
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_ports -regexp [string map {[ \\[ ] \\]} [$bterm getName]]] \
+      -location [list $x $y] -buffer_name ${name}_ -net_name ${name}_net_
+  }
   incr port_buffers
 }
 puts "port buffers added: $port_buffers"
