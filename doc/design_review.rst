@@ -196,9 +196,12 @@ part of the Imandra-PIF Specification and the Imandra-PIF Interface.
        are 50 to 63 ps wide at SS, 1 to 3 ps inside the window after the
        ECO.
      - medium
-     - Not changed. The span limit could apply at any size, or the staging
-       flops could be placed beside the training table.
-     - Open (README, Open items)
+     - The staging flops are set beside the training table before
+       placement, so each word is one branch of 32 sinks over about 4 by
+       3 um, and the span limit applies at any size down to 16 sinks
+       (release 1.2). The derate alone makes a compact branch about 50 ps
+       wide at SS, so a branch can end at most about 10 ps inside the window.
+     - Runs R10 and R11 (``5_2_clock.clock.rpt``, ``scripts/clock_regions.tcl``)
    * - C6
      - The ECO reads its parasitics without the check for unmatched nodes
        that the other stages have, and legalizes new cells flush against
@@ -225,13 +228,11 @@ part of the Imandra-PIF Specification and the Imandra-PIF Interface.
        drew the worst drop, 7.90 mV against 5.61 mV at lane 1 in the flow's
        estimate, and the pilot table rose from 2.18 to 4.30 mV.
      - low
-     - Not changed in release 1.1. An M5 offset of 1.9 um, with two straps of
-       each net over every regfile and the pilot table, gave 5.50 and 5.23 mV
-       in the flow's estimate (run R7), but the table staging clusters (C5)
-       then missed the insertion window in ``shift`` at SS (279.9 and
-       352.3 ps) and six of their clock pins the 60 ps slew limit at TT
-       (64.7 ps). The drop stays within the specification as it is.
-     - Runs R6 and R7; sign-off ir on the release run
+     - The M5 straps are set at 1.9 um, two of each net over every regfile
+       and the pilot table (release 1.2). In run R7 this moved the table
+       staging clusters out of the window, which C5's fix now keeps compact.
+       The grid stage counts the straps over each macro and stops below two.
+     - Runs R7, R10 and R11 (``pdn.straps.rpt``, sign-off ir)
    * - G3
      - The specification's estimate of the added drop (under 1 mV) used the
        block's mean current density, but a regfile draws about 17 uA per um2,

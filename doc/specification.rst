@@ -257,11 +257,23 @@ register tree, because a tree builder otherwise clocks them early. The FF
 corner is judged for hold and skew, and its insertion delay is reported.
 
 Below the taps, the tree is built as branches of at most 250 sinks within
-50 um (half width plus half height), each with its own root buffer and delay
-chain. A lane's flops are first divided by side of its regfile column and by
-third of the core's height, the pass-through strips and the other ungated
-flops by location, and a fine gate whose flops lie far apart (a table
-staging word) drives one branch for each cluster through a fanout buffer.
+50 um (width plus height), each with its own root buffer and delay chain. A
+part is split while it breaks either limit, down to 16 sinks, so that a small
+group spread over the core gets no wide branch. A lane's flops are first
+divided by side of its regfile column and by third of the core's height, the
+pass-through strips and the other ungated flops by location, and a fine gate
+whose flops lie far apart drives one branch for each cluster through a
+fanout buffer. The 256 flops of the training table's staging register are
+set before placement in the channel in front of the table's write data pins,
+three to a row in pin order, each with the cell that drives its D pin and the
+inverter to its table pin. Each staging word then covers about 4 by 3 um and
+is one branch of 32 sinks.
+
+A branch is wider than its own skew because of the 5% derate. At about
+315 ps of insertion, the earliest early and the latest late arrival of even a
+compact branch lie about 50 ps apart at SS (rise and fall together), so a
+branch centred in the 70 ps window has at most about 10 ps of room at either
+end.
 The branches west of lane 0's column and east of lane 1's hang on one
 crossing buffer for each lane, level with the gap between regfiles nearest
 the lane gate, so that the net that crosses the column is short and
@@ -364,9 +376,14 @@ Scan
 Every flop except the four reset-synchronizer flops becomes an ASAP7 scan flop
 (SDFH, QN output only, no asynchronous reset), which is why the RTL uses
 synchronous resets everywhere else. The flops are stitched into eight chains
-balanced to within one flop (about 716 each) and ordered by location. A
-``DLLx1`` lockup latch goes wherever a chain moves between the ``core_clk`` and
-``pclk`` trees, and no chain ends on the first stage of a synchronizer. In shift
+balanced to within one flop (630 or 631 each). The ``core_clk`` flops are
+grouped by clock region (lane 0, the ungated region, lane 1, from west to
+east), and each region runs in a serpentine of its own, so that a chain holds
+one region or the end of one and the start of the next. A hop between two
+regions of ``core_clk`` is skewed by the regional gates and needs hold delay,
+and stitching by location alone gave 374 of them. A ``DLLx1`` lockup latch
+goes wherever a chain moves between the ``core_clk`` and ``pclk`` trees, and no
+chain ends on the first stage of a synchronizer. In shift
 ``scan_en`` opens every clock gate, both resets are held high, and the wrappers
 hold every SRAM write and chip enable off.
 
@@ -505,13 +522,12 @@ static drop of 0.86% on VDD and 0.81% on VSS, fed at the M7 pins, against
 0.70% and 0.66% at the M6 pins. Denser straps would buy little drop for more
 tracks, and sparser ones would give the chip fewer places to land.
 
-The M5 straps keep the kit's offset of 0.3 um, which puts one strap of each
-net over each of lane 0's regfiles and two over lane 1's. With the supply
-entering on M7, lane 0's regfiles therefore have the block's worst drop. An
-offset of 1.9 um gives every regfile two straps and brought the drop down to
-0.61% in sign-off (run R7, against 0.86% with 0.3 um), but it moved the
-routing of the table staging clusters enough to put them outside the
-insertion window, so the release keeps 0.3 um (see the design review, G2).
+The M5 straps are set at an offset of 1.9 um, which puts two straps of each
+net over every regfile and over the pilot table. With the kit's 0.3 um, lane
+0's regfiles had one strap of each net, and with the supply entering on M7
+they had the block's worst drop (see the design review, G2). The grid stage
+counts the straps over each macro and stops if a regfile or the pilot table
+has fewer than two of either net.
 
 Budgets
 -------
@@ -541,6 +557,8 @@ Budgets
      - 10 cycles at the reset value, against a limit of 10
    * - Table write wait
      - At most 256 core cycles (about 23 ``pclk`` cycles)
+   * - Hold margin of the repairs
+     - 15 ps at FF over the 10 ps uncertainty (see Hold repair)
    * - Static IR drop
      - 18.9 mV per rail (3% of 0.63 V)
    * - Flops behind a clock gate
@@ -700,6 +718,39 @@ We expect 15 to 22% of full-load standard-cell power, which straddles the
 18% limit. So RVT is the default for logic and SLVT is used only where a path
 needs it (at most 25% of cells), and the ratio is measured from the first
 placement on.
+
+Hold repair
+~~~~~~~~~~~
+
+Sign-off needs a hold slack of 0 at FF over the 10 ps hold uncertainty of
+the constraints, which stands for the chip clock's jitter and skew at our
+ports. We keep 10 ps more, since flat timing of the chip reads hold inside a
+block up to 6 ps worse than the block on its own, and the repairs add 5 ps
+for the step from the global router's estimate to extraction (6.2 ps at the
+worst endpoint of run R9). The repair margin is therefore 15 ps.
+
+Most hold demand lies at the inputs and at the macros. An input is timed
+from the mean clock arrival with no minimum delay, so the early derate at
+the reference and the late derate at the capture flop (about 30 ps at FF)
+and the uncertainty make up nearly all of it: the median ``rx_data`` path
+needs about 44 ps at FF. A macro input needs the macros' flat 50 ps hold
+time, plus about 30 ps of derate on the unshared clock paths. A BUFx2 gives
+about 12 ps at FF, so release 1.1 put up to six of them on an input. The
+kit's hold cells give more delay for their area: HB4xp67 about 47 ps at FF
+(105 ps at SS) for 0.102 um2, HB2xp67 23 ps for 0.073 um2 and HB1xp67 12 ps
+for 0.058 um2, each driving its own kind. The platform bars every ``*xp*``
+cell from mapping, and the flow keeps them barred everywhere but in the hold
+repair. The repair takes one cell for each call, so it runs HB4xp67 up to
+36 ps short of the margin, HB2xp67 up to 12 ps short, and HB1xp67 up to the
+margin, and a path ends at most one HB1xp67 step over it.
+
+Each repair works on its own estimate and only adds cells, so some paths
+end a cell or more over their need once the wires are routed. At the end of
+the global route stage, every hold buffer whose endpoints all keep the
+margin at both corners without it is taken out, or swapped for a smaller
+hold cell, and the design is routed again. The hold ECO does the same on the
+extracted wires with 20 ps, and then mends any endpoint that is within 12 ps
+at FF.
 
 Verification
 ------------

@@ -173,9 +173,12 @@ tee -quiet -file $reports/global_route.grt.rpt {global_route -verbose \
 estimate_parasitics -global_routing
 read_constraints
 
-# The new routes leave some endpoints under the margin again (228 of 12,077
-# in a trial on R9's tree database, 42 under 5 ps), mostly next to the nets
-# that the trim merged. A last repair in small steps closes them.
+# The new routes differ from the incremental ones. In run R10 they took a
+# crossbar select path from +3.6 to -33.7 ps, and in a trial on R9's tree
+# database they left 228 of 12,077 endpoints under the hold margin again
+# (42 under 5 ps), so setup and then hold are repaired once more, hold in
+# small steps and without giving up setup.
+repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_hold_stepped 15 -max_buffer_percent 30
 set_case_analysis [expr {$::env(STAGE_MODE) eq "shift"}] [get_ports scan_en]
