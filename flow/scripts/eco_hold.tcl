@@ -22,32 +22,36 @@ puts "hold buffers to take out: [llength $trimmed]"
 # corner; in run R2 the map_data inputs. The 12 ps keep release 1.0's hold
 # margin (9.7 ps): the first routed M7 grid left regfile data pins at 7.8 ps.
 # An endpoint without setup room is listed and left for timing repair.
-set endpoints {}
-foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max 12] {
-  lappend endpoints [get_full_name [get_property $path endpoint]]
-}
-set endpoints [lsort -unique $endpoints]
-set mendable {}
-foreach endpoint $endpoints {
-  set setup_paths [find_timing_paths -path_delay max -scenes slow -to [get_pins $endpoint]]
-  set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e6}]
-  if {$setup >= 80} {
-    lappend mendable $endpoint
-  } else {
-    puts [format "hold endpoint left, setup slack %.1f ps: %s" $setup $endpoint]
+proc mend_endpoints {} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max 12] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
   }
+  set mendable {}
+  foreach endpoint [lsort -unique $endpoints] {
+    set setup_paths [find_timing_paths -path_delay max -scenes slow -to [get_pins $endpoint]]
+    set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e6}]
+    if {$setup >= 80} {
+      lappend mendable $endpoint
+    } else {
+      puts [format "hold endpoint left, setup slack %.1f ps: %s" $setup $endpoint]
+    }
+  }
+  return $mendable
 }
-set endpoints $mendable
+set endpoints [mend_endpoints]
 puts "hold endpoints to mend: [llength $endpoints]"
 
 # Setup at SS
 # The routed lane paths through high-fanout enable nets came up to 23 ps
 # short of setup on extracted wires where global routing saw +8.8 ps (run R4).
 # Timing repair sizes their drivers and buffers their loads, and every cell
-# that it leaves in its own site keeps its place.
+# that it leaves in its own site keeps its place. The block keeps 30 ps of
+# setup at SS, and run R10 ended at +28.0 ps on a lane 0 head update path, so
+# endpoints under 30 ps are repaired, with 5 ps over that as the margin.
 set setup_misses [llength [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
-  -endpoint_path_count 1 -slack_max 0]]
+  -endpoint_path_count 1 -slack_max 30]]
 puts "setup endpoints to mend: $setup_misses"
 
 # Slew at SS
@@ -120,7 +124,16 @@ if {[llength $trimmed] || [llength $endpoints] || $setup_misses || $slew_misses}
     repair_design -slew_margin 10 -cap_margin 10
   }
   if {$setup_misses} {
-    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning
+    repair_timing -setup -setup_margin 35 -skip_pin_swap -skip_gate_cloning
+  }
+
+  # The endpoints are found again once slew and setup are repaired, since a
+  # resized buffer can give back hold delay. In run R10 repair_design swapped
+  # a hold cell that drove a long map_data wire for a BUFx2, and the path
+  # ended at -3.2 ps with no mend.
+  if {$slew_misses || $setup_misses || [llength $trimmed]} {
+    set endpoints [mend_endpoints]
+    puts "hold endpoints to mend after slew and setup repair: [llength $endpoints]"
   }
   set placed {}
   foreach inst [$block getInsts] {

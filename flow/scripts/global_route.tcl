@@ -174,10 +174,13 @@ estimate_parasitics -global_routing
 read_constraints
 
 # The new routes differ from the incremental ones. In run R10 they took a
-# crossbar select path from +3.6 to -33.7 ps, and in a trial on R9's tree
-# database they left 228 of 12,077 endpoints under the hold margin again
-# (42 under 5 ps), so setup and then hold are repaired once more, hold in
-# small steps and without giving up setup.
+# crossbar select path from +3.6 to -33.7 ps and, left unrepaired, gave 117
+# pins over the slew limit on the extracted wires, and in a trial on R9's
+# tree database they left 228 of 12,077 endpoints under the hold margin again
+# (42 under 5 ps). So slew, setup and then hold are repaired once more, hold
+# in small steps and without giving up setup.
+repair_electrical
+legalize
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_hold_stepped 15 -max_buffer_percent 30
