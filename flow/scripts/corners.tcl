@@ -125,7 +125,13 @@ proc hold_cone {net {limit 64}} {
   return [lsort -unique $found]
 }
 
-proc trim_hold_buffers {margin} {
+# The estimate can fall short on the routed database, where the driver also
+# loses the removed cell's wire and the next cell sees a sharper edge: a trial
+# of the hold ECO on R9's database lost 59 ps at one endpoint where it
+# expected 38. The hold ECO therefore scales the estimate (factor) and keeps
+# every buffer that a hold cell drives (keep_weak), since taking it out makes
+# the weak cell drive the longer net, which broke the slew limit in run R10.
+proc trim_hold_buffers {margin {factor 1.0} {keep_weak 0}} {
   lassign [hold_endpoint_slacks fast] fast_slacks fast_delays
   lassign [hold_endpoint_slacks slow] slow_slacks slow_delays
   set candidates {}
@@ -148,6 +154,15 @@ proc trim_hold_buffers {margin} {
     if {![llength $cone]} {
       continue
     }
+    if {$keep_weak} {
+      set driver [get_pins -quiet -of_objects $input -filter "direction == output"]
+      if {[llength $driver] && [string match HB* [get_property [get_lib_cells -of_objects \
+          [get_cells -of_objects [lindex $driver 0]]] name]]} {
+        continue
+      }
+    }
+    set delay_fast [expr {$delay_fast * $factor}]
+    set delay_slow [expr {$delay_slow * $factor}]
     set room_fast 1e9
     set room_slow 1e9
     foreach endpoint $cone {

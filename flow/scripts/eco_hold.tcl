@@ -10,8 +10,10 @@ report_corners eco_before
 # extracted wires some paths still keep a whole cell over the need, and those
 # buffers are taken out here while every endpoint that they reach keeps 20 ps
 # at both corners, 8 ps over the mend threshold below, so that a path that is
-# trimmed is not mended again. Cells are only taken out here, never swapped.
-lassign [trim_hold_buffers 20] trimmed
+# trimmed is not mended again. Cells are only taken out here, never swapped,
+# with the estimate of each cell's delay scaled by 1.5 and no buffer taken
+# from behind a hold cell (see trim_hold_buffers).
+lassign [trim_hold_buffers 20 1.5 1] trimmed
 puts "hold buffers to take out: [llength $trimmed]"
 
 # Hold repair at FF
