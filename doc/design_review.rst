@@ -7,7 +7,11 @@ second. C1 to C6 come from a third review, of the clock tree's branch
 structure and the routed clock latency ECO added for the insertion window,
 made against the requirements and the changed plan by a reviewer with no
 part in the change. G1 to G5 come from a fourth review, of release 1.1's M7
-supply pins and the hold ECO's removal of hold buffers, made the same way. Every finding was shown on a concrete case, and every fix below is
+supply pins and the hold ECO's removal of hold buffers, made the same way.
+H1 to H7 come from a fifth review, of release 1.2's hold repair in delay
+steps with the trim of hold buffers past their need, the scan order by clock
+region and the staging flops beside the training table, made the same way
+on the first run of the change (R10). Every finding was shown on a concrete case, and every fix below is
 part of the Imandra-PIF Specification and the Imandra-PIF Interface.
 
 .. list-table::
@@ -257,3 +261,65 @@ part of the Imandra-PIF Specification and the Imandra-PIF Interface.
      - low
      - Port endpoints are skipped, since no hold buffer of theirs can go.
      - Hold ECO stage of runs R6 to R8
+   * - H1
+     - The hold ECO chose its mends before its slew repair, which swapped
+       the hold cell of ``map_data[41]`` (an HB2xp67 of 63 ps at FF, driving
+       13.3 fF at 311 ps of slew) for a BUFx2 of 25 ps. The path ended at
+       -3.2 ps at FF with no mend (run R10), and two other inputs under
+       12 ps.
+     - high
+     - The ECO finds its mends again after its trim, slew and setup repair.
+     - Run R11 (hold at FF on the final database)
+   * - H2
+     - The trim's estimate of a buffer's delay can fall short on the routed
+       database: the driver also loses the removed cell's wire and the next
+       cell sees a sharper edge. Run on R9's routed database, the ECO's trim
+       took out 788 buffers and one endpoint lost 59.3 ps where 37.9 ps were
+       expected; 171 of 1,032 endpoints ended under the promised 20 ps.
+     - high
+     - The ECO scales the estimate by 1.5 and finds its mends on the timing
+       after the trim (8 buffers taken out of R10's database instead of 124).
+     - Run R11
+   * - H3
+     - Taking out ``hold9684`` left ``hold11164`` (HB2xp67) driving
+       ``u_lane0.beat[53]`` over the longer net: 368.7 ps of slew at SS
+       against the 320 ps limit, and the ECO's slew repair ran on destroyed
+       wires and missed it.
+     - medium
+     - The ECO takes no buffer out from behind a hold cell.
+     - Run R11 (``final.electrical.rpt``, sign-off electrical)
+   * - H4
+     - The global route stage repaired slew before the trim's new routes and
+       not after, and left 166 pins over the limit (worst 399 ps), 117 of
+       them still over on the extracted wires.
+     - medium
+     - Slew is repaired after the new routes, ahead of setup and hold.
+     - Run R11 (``global_route.electrical.rpt``, ``eco_before.electrical.rpt``)
+   * - H5
+     - With scan stitched by region, chain 0 ends on a crossbar select flop.
+       The port buffer for ``scan_out[0]`` took the whole net to the pin and
+       the global route stage stopped at -59.5 ps of setup.
+     - high
+     - An output's port buffer drives the port alone and stands beside the
+       driver when the net has other loads. Chains still end where their
+       region ends, not at their ``scan_out`` pin.
+     - Runs R10 (second try) and R11
+   * - H6
+     - Read by OpenSTA in ``shift``, 3,819 of the 5,047 scan flops have no
+       clock, since no rising edge passes a gate whose SE is held at 1. The
+       region order put both lockup latches on gated leaves, so the flow's
+       own shift timing sees neither; in release 1.1 one sat on the ungated
+       east strip. With ``scan_en`` free, the crossing hop had 37.5 ps of
+       hold at FF and the latches' D pins 27.1 and 26.0 ps on R10's routed
+       wires.
+     - medium
+     - Not changed. Sign-off times ``shift`` with its own clock model; the
+       README lists the flow's blind spot.
+     - Sign-off slack in ``shift`` on run R11
+   * - H7
+     - The global route stage's trim is largely undone by its new routes:
+       27 cells taken out and 403 made smaller, then 208 new hold cells
+       (run R11; R10 the same with 206).
+     - low
+     - Not changed; the stage's counts are in the run record.
+     - Run R11 record
