@@ -290,12 +290,15 @@ proc add_branch {taps name tap_net tap_location pins {master ""}} {
 
 # Clusters
 # A spread branch is split at the median of its longer side until each part
-# holds 250 pins or fewer and spans 50 um or less, width plus height. The span
+# holds 125 pins or fewer and spans 50 um or less, width plus height. The span
 # limit holds at any size, and only a part of fewer than 16 pins is left whole,
 # so that no branch root drives fewer than 8. A subtree that the builder
 # stretches over a wider area comes out 20 to 25 ps wider than a compact one
 # (run R3). Table staging clusters of 16 pins over 57 by 34 um were 50 to 63 ps
-# wide at SS and left the window after routing in run R7.
+# wide at SS and left the window after routing in run R7. With 250 pins, lane
+# 1's inner middle branch (182 sinks) grew from 58.2 to 68.7 ps wide in
+# routing, which no chain can centre in the 70 ps window, and ended at
+# 351.0 ps in run R11.
 proc span {pins} {
   set xs [lmap pin $pins {lindex [pin_xy $pin] 0}]
   set ys [lmap pin $pins {lindex [pin_xy $pin] 1}]
@@ -305,7 +308,7 @@ proc span {pins} {
 
 proc clusters {pins} {
   lassign [span $pins] width height
-  if {[llength $pins] < 16 || ([llength $pins] <= 250 && $width + $height <= 50.0)} {
+  if {[llength $pins] < 16 || ([llength $pins] <= 125 && $width + $height <= 50.0)} {
     return [list $pins]
   }
   set axis [expr {$width >= $height ? 0 : 1}]

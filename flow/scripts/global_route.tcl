@@ -92,47 +92,51 @@ legalize
 # may end on a crossbar select flop, and with the whole net behind a buffer at
 # scan_out[0] its select fanout took a 150 ps detour to the pin (run R10,
 # -59.5 ps at global route).
-set core [$block getCoreArea]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getName] in {core_clk pclk} || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set cells {}
-  foreach iterm [$net getITerms] {
-    set cell_type [[$iterm getMTerm] getIoType]
-    if {[$bterm getIoType] eq "INPUT" ? $cell_type eq "INPUT" : $cell_type eq "OUTPUT"} {
-      lappend cells [[[$iterm getInst] getMaster] getName]
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] in {core_clk pclk} || [$net getSigType] in {POWER GROUND}} {
+      continue
     }
-  }
-  if {[llength $cells] == 0 || [llength [lsearch -all -inline -not -regexp $cells {^(BUF|INV|HB)}]] == 0} {
-    continue
-  }
-  set pin [$bterm getBBox]
-  set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax]) / double([$block getDbUnitsPerMicron])}]
-  set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax]) / double([$block getDbUnitsPerMicron])}]
-  set name port_buffer_[string map {[ _ ] {}} [$bterm getName]]
-  if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -regexp [string map {[ \\[ ] \\]} [$net getName]]] \
-      -location [list $x $y] -buffer_name ${name}_ -net_name ${name}_net_
-  } else {
-    # Beside the driver when the net has other loads, which then keep a short net
-    if {[$net getITermCount] > 1} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          lassign [[$iterm getInst] getLocation] x y
-          set x [expr {$x / double([$block getDbUnitsPerMicron])}]
-          set y [expr {$y / double([$block getDbUnitsPerMicron])}]
-        }
+    set cells {}
+    foreach iterm [$net getITerms] {
+      set cell_type [[$iterm getMTerm] getIoType]
+      if {[$bterm getIoType] eq "INPUT" ? $cell_type eq "INPUT" : $cell_type eq "OUTPUT"} {
+        lappend cells [[[$iterm getInst] getMaster] getName]
       }
     }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_ports -regexp [string map {[ \\[ ] \\]} [$bterm getName]]] \
-      -location [list $x $y] -buffer_name ${name}_ -net_name ${name}_net_
+    if {[llength $cells] == 0 || [llength [lsearch -all -inline -not -regexp $cells {^(BUF|INV|HB)}]] == 0} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax]) / double([$block getDbUnitsPerMicron])}]
+    set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax]) / double([$block getDbUnitsPerMicron])}]
+    set name port_buffer_[string map {[ _ ] {}} [$bterm getName]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -regexp [string map {[ \\[ ] \\]} [$net getName]]] \
+        -location [list $x $y] -buffer_name ${name}_ -net_name ${name}_net_
+    } else {
+      # Beside the driver when the net has other loads, which then keep a short net
+      if {[$net getITermCount] > 1} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            set x [expr {$x / double([$block getDbUnitsPerMicron])}]
+            set y [expr {$y / double([$block getDbUnitsPerMicron])}]
+          }
+        }
+      }
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_ports -regexp [string map {[ \\[ ] \\]} [$bterm getName]]] \
+        -location [list $x $y] -buffer_name ${name}_ -net_name ${name}_net_
+    }
+    incr port_buffers
   }
-  incr port_buffers
+  return $port_buffers
 }
-puts "port buffers added: $port_buffers"
+puts "port buffers added: [buffer_bare_ports]"
 
 # The hold buffers' legalization left nets up to 65 ps over the slew limit.
 repair_electrical
@@ -185,6 +189,26 @@ repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_hold_stepped 15 -max_buffer_percent 30
 set_case_analysis [expr {$::env(STAGE_MODE) eq "shift"}] [get_ports scan_en]
+
+# Hold in shift
+# In shift one test clock drives both ports, so the paths from pclk registers
+# into core_clk registers, which are false in func, are timed. None of the
+# repairs above sees them, and in run R11 four of them missed hold at FF by up
+# to 8.9 ps (u_apb_slave.request_wdata to u_control.access_data). They are
+# repaired in the shift constraints, with scan_en free so that the gated
+# flops keep their clocks.
+set mode $::env(STAGE_MODE)
+set ::env(STAGE_MODE) shift
+read_constraints
+unset_case_analysis [get_ports scan_en]
+repair_hold_stepped 15 -max_buffer_percent 30
+set ::env(STAGE_MODE) $mode
+read_constraints
+
+# Timing repair took out seven of the output port buffers at the chain ends
+# in run R11, where each sat on a net with other loads, so any port left
+# without one gets it again.
+puts "port buffers added again: [buffer_bare_ports]"
 legalize
 check_placement
 
