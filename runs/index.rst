@@ -148,3 +148,23 @@ Hold is at FF once the tree is built. Area is standard cells and macros.
      - 0 (router and sign-off)
      - 9,393
      - 48,147
+   * - :doc:`r10_hold_recovery` (R10)
+     - e550441 to 30fd6ab, working folder
+     - hold ECO and final database; stopped there (hold at FF -3.2 ps, 2 slew pins over)
+     - +28.0 (flow, extracted)
+     - 0
+     - -3.2 (flow, extracted)
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - :doc:`r10_hold_recovery` (R11)
+     - R10's folder from global route, 272ae95 to 40ff4f8
+     - GDS, views, ``signoff run --release`` (FAIL: slack, electrical, rebuilt, record) and every own check (clock check FAIL)
+     - +40.2 (sign-off)
+     - 0
+     - -8.9 in ``shift`` (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 9,043
+     - 43,298

@@ -247,3 +247,110 @@ up again from the global route stage:
   repairs slew after the new routes, and the ECO chooses its mends after its
   slew and setup repair. Setup ended at +28.0 ps on a lane 0 head update
   path, so the ECO now repairs every endpoint under 30 ps.
+
+Run R11
+-------
+
+R11 continues R10's working folder from the global route stage with the
+fixes of commits 272ae95 to 40ff4f8, and ran detailed routing, both
+clock latency ECO passes, the hold ECO, the final stage, the GDS, the views,
+``signoff run --release`` and the own checks. It is not a release run: its
+first stages ran from commit e550441, and its views are not those in
+``release/``.
+
+The global route stage repaired 64 slew misses after the trim's new routes
+and ended at +7.8 ps of setup and +13.8 ps of hold at FF, with no pin over
+the slew limit. The hold ECO took out 8 buffers, mended 57 endpoints with
+114 BUFx2, repaired 14 slew pins and one setup endpoint, and left none over
+the slew limit. Detailed routing ended with 0 violations.
+
+The tool's summary lines::
+
+    FAIL  rebuilt      1 of 6 items passed, 1 s
+    FAIL  electrical   12 of 13 items passed, 92 s
+            fail port_buffers: 7 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[4], scan_out[5] and 2 more
+    FAIL  slack        38 of 39 items passed, 94 s
+            fail hold/shift/FF: -0.008884 ns (at least 0), u_apb_slave.request_wdata[11]$_DFF_P_/QN to u_control.access_data[11]$_DFF_P_/D; 4 of 11031 endpoints miss, by 0.03072 ns in all
+    PASS  clocks       13 of 13 items passed, 603 s
+    PASS  drc          3 of 3 items passed, 716 s
+    PASS  ir           2 of 2 items passed, 769 s
+    FAIL  record       14 of 18 items passed, 0 s
+    SIGNOFF FAIL pif (not signed off): 26 passed; failed: slack, electrical, rebuilt, record; not applicable: frozen, antenna, levels, faults
+
+``rebuilt`` fails because ``release/`` holds release 1.1's views, and
+``record`` because the figures moved from R9's (cell area, hold, power and
+wire length). The other two are faults of the change:
+
+- Seven output port buffers at the chain ends were gone from the final
+  netlist (``assign scan_out[0] = _03276_``, the net of the select flop's
+  QN). They were put in at global route, where each drives its port alone
+  from a net with other loads, and a later repair took them out (none was
+  left in R11's global route database). The stage now puts back any port
+  buffer that is missing after its last repair. Holding the port buffers
+  with ``set_dont_touch`` instead stopped the stage in the slew repair that
+  follows the trim (trial on R11's tree database).
+- In ``shift`` one test clock drives both ports, so the paths from the APB
+  slave's held write data into ``u_control.access_data`` are timed, which
+  are false in ``func``. Every hold repair and both trims ran in ``func``,
+  and four of those paths missed by up to 8.9 ps at FF. The global route
+  stage now repairs hold in the shift constraints too, and the trims read
+  both modes and keep the worse slack.
+
+The project's clock check failed at SS in both modes::
+
+    clock_regions: FAIL func slow lane1 at 351.0 ps, over 350 (u_lane1.crossbar.slot_select[9].select_y[3]$_DFF_P_/CLK)
+
+Lane 1's inner middle branch holds 182 sinks. It was 58.2 ps wide at the
+tree stage and 68.7 ps after routing, and the clock ECO, whose chain steps
+are 3 to 4 ps, cannot centre a branch that wide in the 70 ps window. The
+tree stage now splits any branch over 125 sinks (was 250). On R11's
+placement this gives 95 branches, at most 56.5 ps wide on the tree stage's
+estimate (58.2 with 250), the worst 6.3 ps inside the window (5.8).
+
+Insertion window by cluster
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``5_2_clock.clock.rpt`` (func, SS, extracted wires after the second
+clock ECO pass), the room is the distance of the earliest early or latest
+late arrival to the nearer edge of 280 to 350 ps. 70 of the 80 branches end
+less than 10 ps inside the window, as in R9. The training table's staging
+words are now one branch each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Sinks
+     - Early (ps)
+     - Late (ps)
+     - Width (ps)
+     - Room (ps)
+   * - ``u_tables.g_stage[0]`` to ``[7]`` (eight branches)
+     - 32 each
+     - 285.8 to 288.3
+     - 334.4 to 337.7
+     - 48.0 to 49.4
+     - 5.8 to 8.3
+   * - Staging clusters in R9 (14 branches)
+     - 16 or 32
+     - from 282.5
+     - to 347.5
+     - up to 61.5
+     - from 2.5
+   * - ``clock_lane1_inner_middle``
+     - 182
+     - 282.3
+     - 351.0
+     - 68.7
+     - -1.0
+   * - ``clock_lane1_inner_south_2``
+     - 159
+     - 286.8
+     - 349.5
+     - 62.7
+     - 0.5
+
+No cluster reaches 10 ps of room at SS: with the 5% derates a compact
+branch at about 315 ps is about 48 ps wide, which leaves at most 11 ps at
+either end when it is exactly centred, and the clock ECO centres only to
+within 2 ps. This target is listed as missed.

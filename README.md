@@ -50,6 +50,45 @@ How these were reached is in `runs/r6_m7_grid.rst`. Release 1.0 can still be
 rebuilt from its own commit: `git checkout 0baf0ad` and
 `make signoff THREADS=8` with an empty build folder.
 
+### Release 1.2 in progress
+
+Release 1.2 takes back the area and power that release 1.1 spent on hold
+buffers and on the scan order. Its flow is on main but not yet signed off.
+Its last run, R11, failed sign-off on two faults of the change, and the
+project's clock check at one wide branch; the flow has been changed for all
+three since, and no release run has been made. Until then release 1.1
+(commit b9584cf) is the release, and `release/` holds its views. The changes,
+with their reasons in `runs/r10_hold_recovery.rst` and in the Specification,
+sections Clocks, Scan, Power grid and Hold repair:
+
+- Hold repair in delay steps with the kit's hold cells (HB4xp67, HB2xp67,
+  HB1xp67), which give up to four times the delay of a BUFx2 for their area.
+  The platform bars every `*xp*` cell to ease pin access and congestion. Here
+  they are allowed in the hold repair only, and detailed routing of R10 and
+  R11 ended with no violation.
+- A repair margin of 15 ps at FF, derived in the Specification, and a trim of
+  every hold buffer past its need at global route and in the hold ECO.
+- Scan stitched by clock region: 3 crossings instead of 374, and no hold
+  buffer on a scan hop between regions (599 in R9).
+- The training table's staging flops set beside the table, a cluster span
+  limit at any size, and M5 straps at 1.9 um, two of each net over every
+  regfile and the pilot table (design review C5 and G2).
+
+R11 against R9. R11 is a working-folder run, not a release run; its sign-off
+figures come from `signoff run --release` on its final database, and the
+power figures from the own checks and `make hold-classes` on it.
+
+| figure | R9 (release 1.1) | R11 |
+|---|---|---|
+| hold buffers, count and area | 8,626 BUFx2, 628.8 um2 | 3,906 (973 HB4xp67, 1,093 HB2xp67, 1,681 HB1xp67, 159 BUFx2), 288.6 um2 |
+| hold buffers' standard-cell power at full load (SS) | 2.50 mW | 0.85 mW |
+| standard-cell area, placed cells | 5,495.9 um2, 44,137 | 5,146.4 um2, 39,288 |
+| standard-cell power at full load (SS), workload (TT), 300G, idle | 31.08, 13.31, 20.01, 4.72 mW (idle 15.2%) | 29.21, 11.47, 18.59, 4.82 mW (idle 16.5%) |
+| setup at SS, hold at FF, `func` | +42.2 ps, +11.2 ps | +40.2 ps, +8.5 ps |
+| hold at FF, `shift` | +11.2 ps | -8.9 ps |
+| static IR drop, VDD | 0.86% | 0.77% |
+| insertion delay at SS | 282.7 to 348.6 ps | 351.0 ps at one lane 1 branch |
+
 RTL freeze is declared at commit aeb1ba6, with the outline fixed at a core of
 127.98 um square (474 rows) inside a 132.30 um die, 17,503 um2. Later RTL
 changes need a reason from a report, a review or a failing test. One has
@@ -96,9 +135,8 @@ How the insertion window was closed is in `runs/r4_clock_closure.rst`: the
 tree stage splits spread branches into clusters and feeds each lane's outer
 branches through one crossing buffer, and a clock latency ECO after detailed
 routing re-centres, on the extracted wires, every branch with less than 3 ps
-of room. The hold ECO stage takes out hold buffers past their need on paths
-short of setup room, and repairs slew and setup on the routed database before
-it mends hold (`runs/r2_eco_hold.rst`, `runs/r4_clock_closure.rst`,
+of room. The hold ECO stage takes out hold buffers past their need, and
+repairs slew and setup on the routed database before it mends hold (`runs/r2_eco_hold.rst`, `runs/r4_clock_closure.rst`,
 `runs/r6_m7_grid.rst`).
 
 ## Open items
@@ -112,33 +150,33 @@ it mends hold (`runs/r2_eco_hold.rst`, `runs/r4_clock_closure.rst`,
   holds a write across the end of a core reset (released with, before and
   after the APB reset) and checks the outcome that the interface gives; it
   passes on the design and on the mutant alike.
-- The table staging words' clusters (16 flops, up to 57 by 34 um) are 50 to
-  63 ps wide at SS and end 1 to 3 ps inside the insertion window after the
-  clock ECO. The span limit of the tree stage's clusters does not apply
-  below 32 flops, and the staging flops are not placed beside the training
-  table (design review C5). In run R7 a change of the M5 straps alone moved
-  two of them out of the window in `shift` (279.9 and 352.3 ps) and six of
-  their clock pins over sign-off's 60 ps slew limit at TT.
+- Release 1.2 is not signed off. Run R11 failed sign-off on the output port
+  buffers at seven chain ends, which a timing repair had taken out, and on
+  hold in `shift` at four paths from the APB slave's held write data
+  (-8.9 ps at FF). The project's clock check failed at lane 1's inner middle
+  branch (351.0 ps at SS, 68.7 ps wide after routing). The flow now puts back
+  any port buffer that a repair took out, repairs hold in the shift
+  constraints, trims in both modes, and splits branches over 125 sinks. These
+  fixes have been run through the global route stage only.
+- In R11 no cell cluster ends 10 ps inside the insertion window at SS: the
+  staging words end 5.8 to 8.3 ps inside, and 70 of 80 branches less than
+  10 ps. With the 5% derates a compact branch at about 315 ps is about 48 ps
+  wide, so a centred branch keeps at most 11 ps at either end. Three changes
+  were made toward it: the staging flops beside the table, the span limit at
+  any size, and 125 sinks a branch.
+- The hold repair still ends above its margin: in R11 the input ports keep
+  30.7 ps (`rx_data`) and 25.0 ps (`map_data`) of hold at FF at the median,
+  against the 15 ps margin (R9: 36.5 and 25.7). Hold at FF in `func` is
+  +8.5 ps, under the 10 ps that the block keeps for the chip.
 - The clock latency ECO centres branches without looking at data slack; it
   changes only branches with less than 3 ps of room, and the hold ECO stage
-  repairs setup and slew after it (design review C3). Setup at SS is now
-  +42.2 ps, with the worst path from `map_valid[1]` into the lane 1 credit
-  count.
-- The tree stage's hold repair still overshoots on most input paths: after
-  repair the input ports keep 25.7 to 36.5 ps of hold at FF at the median,
-  against its 15 ps margin, and 6,006 of the 8,626 hold buffers serve the port
-  classes (`make hold-classes`, `runs/r6_m7_grid.rst`). Only paths with less
-  than 60 ps of setup are trimmed, in the hold ECO.
-- Scan chains are stitched by location and cross between clock regions; in
-  R9, 599 hold buffers serve 350 such hops. Stitching each region on its own was
-  not tried.
+  repairs setup and slew after it (design review C3).
 - Static IR drop is computed by sign-off with ideal supplies along the whole
   length of the block's 12 M7 pins per rail; a chip grid feeds them only where
   its M8 straps cross, which the Integration Notes give by pitch. The chip's
   bumps are not known here, and no chip-level grid has been built on the
-  abstract. Lane 0's regfiles have one M5 strap of each net and the worst
-  drop; two straps (run R7) moved the table staging clusters out of the
-  insertion window (design review G2).
+  abstract. In release 1.1 lane 0's regfiles have one M5 strap of each net
+  and the worst drop; the flow now gives them two (R11: 0.77% on VDD).
 - sign-off's DRC runs on 40 of the die's 196 windows (its default draw).
 - Read by OpenSTA in `shift`, the flops behind clock gates are untimed,
   since OpenSTA passes no rising edge through a gate whose SE is held at 1;
