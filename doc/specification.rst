@@ -256,7 +256,7 @@ SRAM clock pins are taken off the macro tree and hung on their region's
 register tree, because a tree builder otherwise clocks them early. The FF
 corner is judged for hold and skew, and its insertion delay is reported.
 
-Below the taps, the tree is built as branches of at most 250 sinks within
+Below the taps, the tree is built as branches of at most 125 sinks within
 50 um (width plus height), each with its own root buffer and delay chain. A
 part is split while it breaks either limit, down to 16 sinks, so that a small
 group spread over the core gets no wide branch. A lane's flops are first
@@ -750,7 +750,10 @@ the global route stage, every hold buffer whose endpoints all keep the
 margin at both corners without it is taken out, or swapped for a smaller
 hold cell, and the design is routed again. The hold ECO does the same on the
 extracted wires with 20 ps, and then mends any endpoint that is within 12 ps
-at FF.
+at FF. Both trims read hold in both modes and keep the worse slack, since in
+``shift`` one test clock drives both ports and the paths from ``pclk``
+registers into ``core_clk`` registers are timed, which are false in ``func``.
+The global route stage repairs those paths in the shift constraints.
 
 Verification
 ------------
