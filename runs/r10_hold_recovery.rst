@@ -281,14 +281,13 @@ The tool's summary lines::
 ``record`` because the figures moved from R9's (cell area, hold, power and
 wire length). The other two are faults of the change:
 
-- Seven output port buffers at the chain ends were gone from the final
-  netlist (``assign scan_out[0] = _03276_``, the net of the select flop's
-  QN). They were put in at global route, where each drives its port alone
-  from a net with other loads, and a later repair took them out (none was
-  left in R11's global route database). The stage now puts back any port
-  buffer that is missing after its last repair. Holding the port buffers
-  with ``set_dont_touch`` instead stopped the stage in the slew repair that
-  follows the trim (trial on R11's tree database).
+- Seven output ports at the chain ends had no buffer in the final netlist
+  (``assign scan_out[0] = _03276_``, the net of the select flop's QN, with
+  its other loads). The global route stage counted them as buffered, but
+  each call warned ``RSZ-3015 insertBufferBeforeLoads: no loads specified``:
+  the port was looked up by a pattern with escaped brackets, which matched
+  nothing, so no buffer was made. The port is now found by its own name, and
+  the stage stops if it is not found.
 - In ``shift`` one test clock drives both ports, so the paths from the APB
   slave's held write data into ``u_control.access_data`` are timed, which
   are false in ``func``. Every hold repair and both trims ran in ``func``,

@@ -91,7 +91,9 @@ legalize
 # alone, and stands beside the driver when the net has other loads: a chain
 # may end on a crossbar select flop, and with the whole net behind a buffer at
 # scan_out[0] its select fanout took a 150 ps detour to the pin (run R10,
-# -59.5 ps at global route).
+# -59.5 ps at global route). The port is found by its own name: a pattern
+# with its brackets escaped matched nothing, and in run R11 seven scan_out
+# ports were left without a buffer (RSZ-3015).
 proc buffer_bare_ports {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -129,7 +131,11 @@ proc buffer_bare_ports {} {
           }
         }
       }
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_ports -regexp [string map {[ \\[ ] \\]} [$bterm getName]]] \
+      set port [get_ports [$bterm getName]]
+      if {[llength $port] != 1} {
+        error "port [$bterm getName] not found for its buffer"
+      }
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $port \
         -location [list $x $y] -buffer_name ${name}_ -net_name ${name}_net_
     }
     incr port_buffers
@@ -205,10 +211,6 @@ repair_hold_stepped 15 -max_buffer_percent 30
 set ::env(STAGE_MODE) $mode
 read_constraints
 
-# Timing repair took out seven of the output port buffers at the chain ends
-# in run R11, where each sat on a net with other loads, so any port left
-# without one gets it again.
-puts "port buffers added again: [buffer_bare_ports]"
 legalize
 check_placement
 

@@ -151,13 +151,13 @@ repairs slew and setup on the routed database before it mends hold (`runs/r2_eco
   after the APB reset) and checks the outcome that the interface gives; it
   passes on the design and on the mutant alike.
 - Release 1.2 is not signed off. Run R11 failed sign-off on the output port
-  buffers at seven chain ends, which a timing repair had taken out, and on
-  hold in `shift` at four paths from the APB slave's held write data
-  (-8.9 ps at FF). The project's clock check failed at lane 1's inner middle
-  branch (351.0 ps at SS, 68.7 ps wide after routing). The flow now puts back
-  any port buffer that a repair took out, repairs hold in the shift
-  constraints, trims in both modes, and splits branches over 125 sinks. These
-  fixes have been run through the global route stage only.
+  buffers at seven chain ends, which the global route stage never put in
+  (its lookup of the port matched nothing), and on hold in `shift` at four
+  paths from the APB slave's held write data (-8.9 ps at FF). The project's
+  clock check failed at lane 1's inner middle branch (351.0 ps at SS,
+  68.7 ps wide after routing). The flow now finds the port by its own name,
+  repairs hold in the shift constraints, trims in both modes, and splits
+  branches over 125 sinks. These fixes have not been run through routing.
 - In R11 no cell cluster ends 10 ps inside the insertion window at SS: the
   staging words end 5.8 to 8.3 ps inside, and 70 of 80 branches less than
   10 ps. With the 5% derates a compact branch at about 315 ps is about 48 ps
