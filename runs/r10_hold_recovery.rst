@@ -286,8 +286,9 @@ wire length). The other two are faults of the change:
   its other loads). The global route stage counted them as buffered, but
   each call warned ``RSZ-3015 insertBufferBeforeLoads: no loads specified``:
   the port was looked up by a pattern with escaped brackets, which matched
-  nothing, so no buffer was made. The port is now found by its own name, and
-  the stage stops if it is not found.
+  nothing, so no buffer was made. With the port given by its name, a trial
+  of the stage ended without a message in the legalization after it, so the
+  buffer is now made in the database directly, on a new net to the port.
 - In ``shift`` one test clock drives both ports, so the paths from the APB
   slave's held write data into ``u_control.access_data`` are timed, which
   are false in ``func``. Every hold repair and both trims ran in ``func``,
@@ -305,6 +306,20 @@ are 3 to 4 ps, cannot centre a branch that wide in the 70 ps window. The
 tree stage now splits any branch over 125 sinks (was 250). On R11's
 placement this gives 95 branches, at most 56.5 ps wide on the tree stage's
 estimate (58.2 with 250), the worst 6.3 ps inside the window (5.8).
+
+Trials of the global route stage after R11
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fixes above were tried on R11's tree database in working folders. One
+trial, with the tree split at 125 sinks and R11's own scripts, finished the
+stage at +28.0 ps of setup and +14.6 ps of hold at FF (estimates), with 91
+hold cells taken out and 422 made smaller. Five others, with the new port
+buffers, the shift-mode repair and the two-mode trim, ended without any
+message at different steps (in the slew repair after the trim, twice in the
+legalization after the first slew repair, and twice right after the tie
+cells), so the new scripts have not yet been run through the stage, and the
+cause of those ends is not known. The last two, with the port buffer made
+in the database, ended before they reached the port buffers.
 
 Insertion window by cluster
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -91,9 +91,10 @@ legalize
 # alone, and stands beside the driver when the net has other loads: a chain
 # may end on a crossbar select flop, and with the whole net behind a buffer at
 # scan_out[0] its select fanout took a 150 ps detour to the pin (run R10,
-# -59.5 ps at global route). The port is found by its own name: a pattern
-# with its brackets escaped matched nothing, and in run R11 seven scan_out
-# ports were left without a buffer (RSZ-3015).
+# -59.5 ps at global route). That buffer is made in the database directly:
+# insert_buffer -load_pins took no port given by an escaped pattern (RSZ-3015,
+# seven scan_out ports left bare in run R11), and with the port given by name
+# the legalization after it stopped without a message.
 proc buffer_bare_ports {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -131,12 +132,15 @@ proc buffer_bare_ports {} {
           }
         }
       }
-      set port [get_ports [$bterm getName]]
-      if {[llength $port] != 1} {
-        error "port [$bterm getName] not found for its buffer"
-      }
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $port \
-        -location [list $x $y] -buffer_name ${name}_ -net_name ${name}_net_
+      set dbu [$block getDbUnitsPerMicron]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${name}_out]
+      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      set port_net [odb::dbNet_create $block ${name}_net_out]
+      $bterm disconnect
+      $bterm connect $port_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
     }
     incr port_buffers
   }

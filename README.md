@@ -155,9 +155,12 @@ repairs slew and setup on the routed database before it mends hold (`runs/r2_eco
   (its lookup of the port matched nothing), and on hold in `shift` at four
   paths from the APB slave's held write data (-8.9 ps at FF). The project's
   clock check failed at lane 1's inner middle branch (351.0 ps at SS,
-  68.7 ps wide after routing). The flow now finds the port by its own name,
-  repairs hold in the shift constraints, trims in both modes, and splits
-  branches over 125 sinks. These fixes have not been run through routing.
+  68.7 ps wide after routing). The flow now makes an output's port buffer in
+  the database directly, repairs hold in the shift constraints, trims in both
+  modes, and splits branches over 125 sinks. These fixes have not been run
+  through the global route stage: five trials of that stage on R11's tree
+  database ended without a message, at different steps (one with the tree of
+  125 sinks and R11's scripts finished).
 - In R11 no cell cluster ends 10 ps inside the insertion window at SS: the
   staging words end 5.8 to 8.3 ps inside, and 70 of 80 branches less than
   10 ps. With the 5% derates a compact branch at about 315 ps is about 48 ps
