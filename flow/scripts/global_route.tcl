@@ -52,9 +52,12 @@ proc repair_electrical {} {
   set_dont_use $::dont_use
 }
 
-# New and resized cells are legalized, and their nets routed again.
-proc legalize {} {
+# New and resized cells are legalized, and their nets routed again. Edits to
+# the database itself run inside the incremental route, which then learns
+# their new nets.
+proc legalize {{edits {}}} {
   global_route -start_incremental
+  uplevel #0 $edits
   detailed_placement
   global_route -end_incremental -congestion_report_file $::reports/global_route.congestion.rpt
   estimate_parasitics -global_routing
@@ -146,7 +149,11 @@ proc buffer_bare_ports {} {
   }
   return $port_buffers
 }
-puts "port buffers added: [buffer_bare_ports]"
+# They are made inside an incremental route: made outside it, their nets were
+# unknown to the router, and the repair_design after them stopped on a
+# segmentation fault in its routed buffering (a trial of this stage on run
+# R11's tree database).
+legalize {puts "port buffers added: [buffer_bare_ports]"}
 
 # The hold buffers' legalization left nets up to 65 ps over the slew limit.
 repair_electrical
