@@ -248,6 +248,18 @@ hold-classes: $(FINAL).odb
 	HOLD_DB=$(FINAL).odb HOLD_SPEF=$(FINAL).spef $(OPENROAD) -no_init -no_splash -threads $(THREADS) \
 		-exit scripts/hold_path_terms.tcl | grep -v '^\[' | tee $(FLOW_BUILD)/reports/hold_path_terms.rpt
 
+# Worst paths for a run's record: setup at SS in func, hold at FF in both
+# modes, on sign-off's extracted parasitics (after make signoff).
+.PHONY: worst-paths
+worst-paths: $(FINAL).odb
+	for run in "func SS" "func FF" "shift FF"; do \
+		set -- $$run; \
+		PATHS_DB=$(FINAL).odb PATHS_SPEF=build/signoff/pif/parasitics/$$2.spef PATHS_CORNER=$$2 PIF_MODE=$$1 \
+			$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/worst_paths.tcl \
+			> $(FLOW_BUILD)/reports/worst_$$1_$$2.rpt || exit 1; \
+		grep -v '^\[' $(FLOW_BUILD)/reports/worst_$$1_$$2.rpt | head -12; \
+	done
+
 # Drop under a chip grid of M8 straps at several pitches per net, on the placed database
 CHIP_PITCHES ?= 0 5.4 10.8 21.6 32.4 43.2
 

@@ -94,65 +94,71 @@ legalize
 # alone, and stands beside the driver when the net has other loads: a chain
 # may end on a crossbar select flop, and with the whole net behind a buffer at
 # scan_out[0] its select fanout took a 150 ps detour to the pin (run R10,
-# -59.5 ps at global route). That buffer is made in the database directly:
-# insert_buffer -load_pins took no port given by an escaped pattern (RSZ-3015,
-# seven scan_out ports left bare in run R11), and with the port given by name
-# the legalization after it stopped without a message.
+# -59.5 ps at global route).
+# The buffers are made in the database directly, and the port stays on its
+# net: the cell pins move to a new net behind the buffer. insert_buffer
+# -load_pins took no port given by an escaped pattern (RSZ-3015, seven
+# scan_out ports left bare in run R11). With the port moved to a new net, the
+# timer later stopped on the port's pin (ORD-2018 while seeding the input
+# delays that count from a reference pin), and with the new nets made outside
+# the router, repair_design stopped in its routed buffering (a segmentation
+# fault); both were seen in trials of this stage on run R11's tree database.
 proc buffer_bare_ports {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
   set port_buffers 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getName] in {core_clk pclk} || [$net getSigType] in {POWER GROUND}} {
       continue
     }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
     set cells {}
     foreach iterm [$net getITerms] {
       set cell_type [[$iterm getMTerm] getIoType]
-      if {[$bterm getIoType] eq "INPUT" ? $cell_type eq "INPUT" : $cell_type eq "OUTPUT"} {
+      if {$input ? $cell_type eq "INPUT" : $cell_type eq "OUTPUT"} {
         lappend cells [[[$iterm getInst] getMaster] getName]
       }
     }
     if {[llength $cells] == 0 || [llength [lsearch -all -inline -not -regexp $cells {^(BUF|INV|HB)}]] == 0} {
       continue
     }
+    # At the pin, or beside the driver when an output's net has other loads,
+    # which then keep a short net
     set pin [$bterm getBBox]
-    set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax]) / double([$block getDbUnitsPerMicron])}]
-    set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax]) / double([$block getDbUnitsPerMicron])}]
-    set name port_buffer_[string map {[ _ ] {}} [$bterm getName]]
-    if {[$bterm getIoType] eq "INPUT"} {
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -regexp [string map {[ \\[ ] \\]} [$net getName]]] \
-        -location [list $x $y] -buffer_name ${name}_ -net_name ${name}_net_
-    } else {
-      # Beside the driver when the net has other loads, which then keep a short net
-      if {[$net getITermCount] > 1} {
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
-            set x [expr {$x / double([$block getDbUnitsPerMicron])}]
-            set y [expr {$y / double([$block getDbUnitsPerMicron])}]
-          }
+    set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax])}]
+    set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax])}]
+    if {!$input && [$net getITermCount] > 1} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [[$iterm getInst] getLocation] x y
         }
       }
-      set dbu [$block getDbUnitsPerMicron]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${name}_out]
-      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      $buffer setPlacementStatus PLACED
-      set port_net [odb::dbNet_create $block ${name}_net_out]
-      $bterm disconnect
-      $bterm connect $port_net
+    }
+    set suffix [expr {$input ? "in" : "out"}]
+    set name port_buffer_[string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $master ${name}_$suffix]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set cell_net [odb::dbNet_create $block ${name}_net_$suffix]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $cell_net
+    }
+    if {$input} {
       [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $port_net
+      [$buffer findITerm Y] connect $cell_net
+    } else {
+      [$buffer findITerm A] connect $cell_net
+      [$buffer findITerm Y] connect $net
     }
     incr port_buffers
   }
   return $port_buffers
 }
-# They are made inside an incremental route: made outside it, their nets were
-# unknown to the router, and the repair_design after them stopped on a
-# segmentation fault in its routed buffering (a trial of this stage on run
-# R11's tree database).
+# Made inside an incremental route, so that the router knows their nets
 legalize {puts "port buffers added: [buffer_bare_ports]"}
 
 # The hold buffers' legalization left nets up to 65 ps over the slew limit.
