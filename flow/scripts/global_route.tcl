@@ -52,12 +52,9 @@ proc repair_electrical {} {
   set_dont_use $::dont_use
 }
 
-# New and resized cells are legalized, and their nets routed again. Edits to
-# the database itself run inside the incremental route, which then learns
-# their new nets.
-proc legalize {{edits {}}} {
+# New and resized cells are legalized, and their nets routed again.
+proc legalize {} {
   global_route -start_incremental
-  uplevel #0 $edits
   detailed_placement
   global_route -end_incremental -congestion_report_file $::reports/global_route.congestion.rpt
   estimate_parasitics -global_routing
@@ -100,9 +97,12 @@ legalize
 # -load_pins took no port given by an escaped pattern (RSZ-3015, seven
 # scan_out ports left bare in run R11). With the port moved to a new net, the
 # timer later stopped on the port's pin (ORD-2018 while seeding the input
-# delays that count from a reference pin), and with the new nets made outside
-# the router, repair_design stopped in its routed buffering (a segmentation
-# fault); both were seen in trials of this stage on run R11's tree database.
+# delays that count from a reference pin). With the new nets made after a
+# global route, repair_design stopped in its routed buffering (a segmentation
+# fault), and made inside an incremental route, the parasitics estimate after
+# it stopped (EST-0104). So, as for the trim below, the parasitics come from
+# placement while the cells change, and the design is routed again from the
+# start.
 proc buffer_bare_ports {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -158,8 +158,13 @@ proc buffer_bare_ports {} {
   }
   return $port_buffers
 }
-# Made inside an incremental route, so that the router knows their nets
-legalize {puts "port buffers added: [buffer_bare_ports]"}
+estimate_parasitics -placement
+puts "port buffers added: [buffer_bare_ports]"
+detailed_placement
+tee -quiet -file $reports/global_route.grt.rpt {global_route -verbose \
+  -congestion_report_file $reports/global_route.congestion.rpt}
+estimate_parasitics -global_routing
+read_constraints
 
 # The hold buffers' legalization left nets up to 65 ps over the slew limit.
 repair_electrical
