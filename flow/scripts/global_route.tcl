@@ -92,22 +92,19 @@ legalize
 # may end on a crossbar select flop, and with the whole net behind a buffer at
 # scan_out[0] its select fanout took a 150 ps detour to the pin (run R10,
 # -59.5 ps at global route).
-# The buffers are made in the database directly, and the port stays on its
-# net: the cell pins move to a new net behind the buffer. insert_buffer
-# -load_pins took no port given by an escaped pattern (RSZ-3015, seven
-# scan_out ports left bare in run R11). With the port moved to a new net, the
-# timer later stopped on the port's pin (ORD-2018 while seeding the input
-# delays that count from a reference pin). With the new nets made after a
-# global route, repair_design stopped in its routed buffering (a segmentation
-# fault), and made inside an incremental route, the parasitics estimate after
-# it stopped (EST-0104). So, as for the trim below, the parasitics come from
-# placement while the cells change, and the design is routed again from the
-# start.
+# insert_buffer -load_pins takes the port as an object: given by an escaped
+# pattern it matched nothing (RSZ-3015, seven scan_out ports left bare in run
+# R11). Buffers made in the database directly, rather than by the resizer,
+# stopped the tools after them in trials of this stage on run R11's tree
+# database: the timer on a port moved to a new net (ORD-2018), the routed
+# buffering of repair_design on nets that the router did not know (a
+# segmentation fault), and the parasitics estimate (EST-0104). As for the
+# trim below, the parasitics come from placement while the cells change, and
+# the design is routed again from the start.
 proc buffer_bare_ports {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
-  set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set port_buffers 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -137,22 +134,22 @@ proc buffer_bare_ports {} {
         }
       }
     }
-    set suffix [expr {$input ? "in" : "out"}]
-    set name port_buffer_[string map {[ _ ] {}} [$bterm getName]]
-    set buffer [odb::dbInst_create $block $master ${name}_$suffix]
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    set cell_net [odb::dbNet_create $block ${name}_net_$suffix]
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $cell_net
+    set port [get_ports [$bterm getName]]
+    if {[llength $port] != 1} {
+      error "port [$bterm getName] found [llength $port] times"
     }
+    set name port_buffer_[string map {[ _ ] {}} [$bterm getName]]
+    set place [list -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name ${name}_ -net_name ${name}_net_]
     if {$input} {
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $cell_net
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R {*}$place \
+        -net [get_nets -regexp [string map {[ \\[ ] \\]} [$net getName]]]
     } else {
-      [$buffer findITerm A] connect $cell_net
-      [$buffer findITerm Y] connect $net
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $port {*}$place
+    }
+    # The port's net now has the buffer alone on the cells' side.
+    set cells [lmap iterm [[$bterm getNet] getITerms] {[[$iterm getInst] getName]}]
+    if {[llength $cells] != 1 || ![string match ${name}_* [lindex $cells 0]]} {
+      error "port [$bterm getName]: its net has $cells, not the buffer ${name}_ alone"
     }
     incr port_buffers
   }
