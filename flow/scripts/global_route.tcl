@@ -147,7 +147,7 @@ proc buffer_bare_ports {} {
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $port {*}$place
     }
     # The port's net now has the buffer alone on the cells' side.
-    set cells [lmap iterm [[$bterm getNet] getITerms] {[[$iterm getInst] getName]}]
+    set cells [lmap iterm [[$bterm getNet] getITerms] {[$iterm getInst] getName}]
     if {[llength $cells] != 1 || ![string match ${name}_* [lindex $cells 0]]} {
       error "port [$bterm getName]: its net has $cells, not the buffer ${name}_ alone"
     }
