@@ -83,24 +83,16 @@ set_case_analysis [expr {$::env(STAGE_MODE) eq "shift"}] [get_ports scan_en]
 legalize
 
 # Port buffers
-# Hold repair buffers most ports by now, but the reset and map_valid inputs
-# meet their synchronizers and flops directly, and some chains end on a flop
-# or inverter at scan_out. buffer_ports skips inputs under case analysis, so
-# every port net that is not driven by a buffer or inverter, or does not feed
-# only those, gets a buffer at its pin. An output's buffer drives the port
-# alone, and stands beside the driver when the net has other loads: a chain
-# may end on a crossbar select flop, and with the whole net behind a buffer at
-# scan_out[0] its select fanout took a 150 ps detour to the pin (run R10,
-# -59.5 ps at global route).
-# insert_buffer -load_pins takes the port as an object: given by an escaped
-# pattern it matched nothing (RSZ-3015, seven scan_out ports left bare in run
-# R11). Buffers made in the database directly, rather than by the resizer,
-# stopped the tools after them in trials of this stage on run R11's tree
-# database: the timer on a port moved to a new net (ORD-2018), the routed
-# buffering of repair_design on nets that the router did not know (a
-# segmentation fault), and the parasitics estimate (EST-0104). As for the
-# trim below, the parasitics come from placement while the cells change, and
-# the design is routed again from the start.
+# Hold repair buffers most inputs by now, but the reset and map_valid inputs
+# meet their synchronizers and flops directly. buffer_ports skips inputs under
+# case analysis, so every input whose net does not feed only buffers or
+# inverters gets a buffer at its pin. The outputs got theirs before: the scan
+# chains end on port buffers made by the stitching stage, and every other
+# output is driven by a buffer from synthesis or repair. Buffers made here for
+# outputs, by the database or by insert_buffer -load_pins, moved the port to
+# a new net and stopped the timer later (ORD-2018 while seeding input delays
+# that count from a reference pin; trials of this stage on run R11's tree
+# database), so a bare output stops the stage instead.
 proc buffer_bare_ports {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -122,46 +114,26 @@ proc buffer_bare_ports {} {
     if {[llength $cells] == 0 || [llength [lsearch -all -inline -not -regexp $cells {^(BUF|INV|HB)}]] == 0} {
       continue
     }
-    # At the pin, or beside the driver when an output's net has other loads,
-    # which then keep a short net
+    if {!$input} {
+      error "output [$bterm getName] is driven by $cells, not by a buffer"
+    }
     set pin [$bterm getBBox]
-    set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax])}]
-    set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax])}]
-    if {!$input && [$net getITermCount] > 1} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          lassign [[$iterm getInst] getLocation] x y
-        }
-      }
-    }
-    set port [get_ports [$bterm getName]]
-    if {[llength $port] != 1} {
-      error "port [$bterm getName] found [llength $port] times"
-    }
+    set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax]) / $dbu}]
+    set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax]) / $dbu}]
     set name port_buffer_[string map {[ _ ] {}} [$bterm getName]]
-    set place [list -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name ${name}_ -net_name ${name}_net_]
-    if {$input} {
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R {*}$place \
-        -net [get_nets -regexp [string map {[ \\[ ] \\]} [$net getName]]]
-    } else {
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $port {*}$place
-    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -location [list $x $y] \
+      -buffer_name ${name}_ -net_name ${name}_net_ \
+      -net [get_nets -regexp [string map {[ \\[ ] \\]} [$net getName]]]
     # The port's net now has the buffer alone on the cells' side.
     set cells [lmap iterm [[$bterm getNet] getITerms] {[$iterm getInst] getName}]
     if {[llength $cells] != 1 || ![string match ${name}_* [lindex $cells 0]]} {
-      error "port [$bterm getName]: its net has $cells, not the buffer ${name}_ alone"
+      error "input [$bterm getName]: its net has $cells, not the buffer ${name}_ alone"
     }
     incr port_buffers
   }
   return $port_buffers
 }
-estimate_parasitics -placement
-puts "port buffers added: [buffer_bare_ports]"
-detailed_placement
-tee -quiet -file $reports/global_route.grt.rpt {global_route -verbose \
-  -congestion_report_file $reports/global_route.congestion.rpt}
-estimate_parasitics -global_routing
-read_constraints
+puts "input port buffers added: [buffer_bare_ports]"
 
 # The hold buffers' legalization left nets up to 65 ps over the slew limit.
 repair_electrical

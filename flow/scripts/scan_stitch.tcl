@@ -546,9 +546,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set launch $name
   }
 
+  # Port buffer
+  # The chain ends on a buffer that drives scan_out alone: at the port, or
+  # beside the last flop when its output has other loads, which then keep a
+  # short net. It is made here, before any timing or routing state exists:
+  # made after the global route (by the database or by insert_buffer), it
+  # stopped the timer, the router's buffering or the parasitics estimate in
+  # trials of the global route stage on run R11's tree database.
   set output_port [$block findBTerm "scan_out\[$chain\]"]
   set constant [$output_port getNet]
-  $output_port connect $previous
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] port_buffer_scan_out_${chain}_out]
+  set core [$block getCoreArea]
+  lassign [port_center "scan_out\[$chain\]"] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  if {[$previous getITermCount] > 1} {
+    lassign [[$block findInst $launch] getLocation] x y
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block port_buffer_scan_out_${chain}_net_out]
+  [$buffer findITerm Y] connect $port_net
+  $output_port connect $port_net
   if {$constant ne "NULL"} {
     remove_unloaded $constant
   }
