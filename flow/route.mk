@@ -10,7 +10,8 @@ $(STAMPS)/clock_eco_1.sha: flow/scripts/clock_eco.tcl flow/scripts/eco_route.tcl
 	$(call write_stamp)
 $(STAMPS)/clock_eco_2.sha: $(STAMPS)/clock_eco_1.sha FORCE
 	$(call write_stamp)
-$(STAMPS)/eco_hold.sha: flow/scripts/eco_hold.tcl flow/scripts/eco_route.tcl $(STAMPS)/clock_eco_2.sha FORCE
+$(STAMPS)/eco_hold.sha: flow/scripts/eco_hold.tcl flow/scripts/shift_hold_endpoints.tcl flow/scripts/eco_route.tcl \
+		flow/scripts/corners.tcl $(STAMPS)/clock_eco_2.sha FORCE
 	$(call write_stamp)
 $(STAMPS)/final.sha: flow/scripts/final.tcl $(STAMPS)/eco_hold.sha FORCE
 	$(call write_stamp)

@@ -131,42 +131,19 @@ proc hold_cone {net {limit 64}} {
 # expected 38. The hold ECO therefore scales the estimate (factor) and keeps
 # every buffer that a hold cell drives (keep_weak), since taking it out makes
 # the weak cell drive the longer net, which broke the slew limit in run R10.
-# Hold is read in both modes with scan_en free, and an endpoint keeps its
-# worse slack of the two. In shift one test clock drives both ports, so paths
-# from pclk into core_clk registers count there, which are false in func.
-proc mode_hold_slacks {} {
-  set mode $::env(STAGE_MODE)
-  set result {}
-  foreach read_mode {func shift} {
-    set ::env(STAGE_MODE) $read_mode
-    read_constraints
-    unset_case_analysis [get_ports scan_en]
-    lappend result [hold_endpoint_slacks fast] [hold_endpoint_slacks slow]
-  }
-  set ::env(STAGE_MODE) $mode
-  read_constraints
-  lassign $result func_fast func_slow shift_fast shift_slow
-  set merged {}
-  foreach {func shift} [list $func_fast $shift_fast $func_slow $shift_slow] {
-    lassign $func slacks delays
-    lassign $shift shift_slacks shift_delays
-    dict for {endpoint slack} $shift_slacks {
-      if {![dict exists $slacks $endpoint] || $slack < [dict get $slacks $endpoint]} {
-        dict set slacks $endpoint $slack
-      }
-    }
-    dict for {name delay} $shift_delays {
-      if {![dict exists $delays $name] || $delay > [dict get $delays $name]} {
-        dict set delays $name $delay
-      }
-    }
-    lappend merged [list $slacks $delays]
-  }
-  return $merged
-}
-
+# Hold is read in the stage's mode only. A session holds the constraints of
+# one mode: read over those of func, the shift constraints keep func's
+# exceptions (its false hold paths between the clocks among them) and its
+# case analysis, and the timer stopped on them (ORD-2018 or a segmentation
+# fault while seeding the port budgets' arrivals, in the dev run and in
+# trials of the global route stage). An endpoint without a hold check in the
+# mode keeps every buffer in its cone (room -1 below), and a buffer is a
+# candidate only where it lies on an endpoint's worst hold path in the mode,
+# so the buffers of paths that only shift times mostly stay. The hold ECO
+# mends shift from a session of its own.
 proc trim_hold_buffers {margin {factor 1.0} {keep_weak 0}} {
-  lassign [mode_hold_slacks] fast slow
+  set fast [hold_endpoint_slacks fast]
+  set slow [hold_endpoint_slacks slow]
   lassign $fast fast_slacks fast_delays
   lassign $slow slow_slacks slow_delays
   set candidates {}

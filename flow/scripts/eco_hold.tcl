@@ -24,8 +24,36 @@ puts "hold buffers to take out: [llength $trimmed]"
 # corner; in run R2 the map_data inputs. The 12 ps keep release 1.0's hold
 # margin (9.7 ps): the first routed M7 grid left regfile data pins at 7.8 ps.
 # An endpoint without setup room is listed and left for timing repair.
+#
+# Hold in shift
+# In shift one test clock drives both ports, so the paths from pclk registers
+# into core_clk registers, which are false in func, are timed, and in run R11
+# four of them missed hold at FF by up to 8.9 ps (u_apb_slave.request_wdata to
+# u_control.access_data). A session holds one mode's constraints (see
+# corners.tcl), so a session of its own lists the endpoints within 12 ps in
+# shift on this stage's input database (shift_hold_endpoints.tcl), and they
+# are mended with the func endpoints, against their setup room in func.
+set shift_file $build/5_3_eco.shift_hold.txt
+file delete $shift_file
+set ::env(SHIFT_STAGE) 5_2_clock
+set ::env(SHIFT_THRESHOLD) 12
+set ::env(SHIFT_OUTPUT) $shift_file
+exec openroad -no_init -no_splash -threads [thread_count] -exit \
+  [file dirname [info script]]/shift_hold_endpoints.tcl > $build/logs/eco_hold_shift.log 2>@1
+set shift_endpoints {}
+set input [open $shift_file]
+set lines [split [string trim [read $input]] "\n"]
+close $input
+if {![regexp {^end (\d+)$} [lindex $lines end] -> count] || $count != [llength $lines] - 1} {
+  error "$shift_file does not end on the count of its lines"
+}
+foreach line [lrange $lines 0 end-1] {
+  lappend shift_endpoints [lindex $line 0]
+}
+puts "shift hold endpoints within 12 ps at FF: [llength $shift_endpoints]"
+
 proc mend_endpoints {} {
-  set endpoints {}
+  set endpoints $::shift_endpoints
   foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
       -endpoint_path_count 1 -slack_max 12] {
     lappend endpoints [get_full_name [get_property $path endpoint]]

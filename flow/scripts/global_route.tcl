@@ -187,20 +187,8 @@ unset_case_analysis [get_ports scan_en]
 repair_hold_stepped 15 -max_buffer_percent 30
 set_case_analysis [expr {$::env(STAGE_MODE) eq "shift"}] [get_ports scan_en]
 
-# Hold in shift
-# In shift one test clock drives both ports, so the paths from pclk registers
-# into core_clk registers, which are false in func, are timed. None of the
-# repairs above sees them, and in run R11 four of them missed hold at FF by up
-# to 8.9 ps (u_apb_slave.request_wdata to u_control.access_data). They are
-# repaired in the shift constraints, with scan_en free so that the gated
-# flops keep their clocks.
-set mode $::env(STAGE_MODE)
-set ::env(STAGE_MODE) shift
-read_constraints
-unset_case_analysis [get_ports scan_en]
-repair_hold_stepped 15 -max_buffer_percent 30
-set ::env(STAGE_MODE) $mode
-read_constraints
+# Hold in shift is mended by the hold ECO, from a session of its own (see
+# eco_hold.tcl): one session holds one mode's constraints.
 
 legalize
 check_placement
