@@ -383,7 +383,9 @@ one region or the end of one and the start of the next. A hop between two
 regions of ``core_clk`` is skewed by the regional gates and needs hold delay,
 and stitching by location alone gave 374 of them. A ``DLLx1`` lockup latch
 goes wherever a chain moves between the ``core_clk`` and ``pclk`` trees, and no
-chain ends on the first stage of a synchronizer. In shift
+chain ends on the first stage of a synchronizer. Each chain ends on a
+``BUFx4`` that drives its ``scan_out`` pin alone, placed at the pin or, when
+the last flop's output has other loads, beside that flop. In shift
 ``scan_en`` opens every clock gate, both resets are held high, and the wrappers
 hold every SRAM write and chip enable off.
 
@@ -750,10 +752,16 @@ the global route stage, every hold buffer whose endpoints all keep the
 margin at both corners without it is taken out, or swapped for a smaller
 hold cell, and the design is routed again. The hold ECO does the same on the
 extracted wires with 20 ps, and then mends any endpoint that is within 12 ps
-at FF. Both trims read hold in both modes and keep the worse slack, since in
-``shift`` one test clock drives both ports and the paths from ``pclk``
-registers into ``core_clk`` registers are timed, which are false in ``func``.
-The global route stage repairs those paths in the shift constraints.
+at FF. In ``shift`` one test clock drives both ports, so the paths from
+``pclk`` registers into ``core_clk`` registers are timed, which are false in
+``func``. Every repair and both trims read ``func``, and a tool session holds
+the constraints of one mode only, so the hold ECO lists the endpoints within
+12 ps at FF in ``shift`` from a session of its own, on its input database,
+and mends them with the ``func`` endpoints, against their setup room in
+``func``. A trim takes a buffer out only where it lies on an endpoint's worst
+``func`` hold path, and keeps every buffer whose cone holds an endpoint that
+``func`` does not check, so the buffers of paths that only ``shift`` times
+mostly stay.
 
 Verification
 ------------
