@@ -301,8 +301,10 @@ part of the Imandra-PIF Specification and the Imandra-PIF Interface.
        the global route stage stopped at -59.5 ps of setup.
      - high
      - An output's port buffer drives the port alone and stands beside the
-       driver when the net has other loads. Chains still end where their
-       region ends, not at their ``scan_out`` pin.
+       driver when the net has other loads. Since commit 8911f60 the
+       stitching stage makes it, before any timing or routing state exists.
+       Chains still end where their region ends, not at their ``scan_out``
+       pin.
      - Runs R10 (second try) and R11
    * - H6
      - Read by OpenSTA in ``shift``, 3,819 of the 5,047 scan flops have no

@@ -342,8 +342,12 @@ Scan
 ----
 
 The 5,047 scan flops (all flops but the four of the reset synchronizers) form
-eight chains, stitched in order of location. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``. In run R9:
+eight chains. Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` and ends on
+a ``BUFx4`` port buffer (``port_buffer_scan_out_n_out``). Since release 1.2
+the chains are stitched by clock region: each region of ``core_clk`` (lane 0,
+the ungated region, lane 1) runs in a serpentine of its own, and the chains
+cross a region boundary three times in all (374 times in release 1.1, which
+stitched by location). From the stitching report of the release build:
 
 .. list-table::
    :header-rows: 1
@@ -351,31 +355,50 @@ eight chains, stitched in order of location. Chain n runs from
    * - Chain
      - Flops
      - Starts and ends in
+     - Region crossings
      - Lockup latches
-   * - 0
-     - 631
-     - West pass-through strip
-     - none
-   * - 1 to 3
+   * - 0, 1
      - 631 each
      - Lane 0
      - none
-   * - 4 to 6
-     - 631 each
+     - none
+   * - 2
+     - 631
+     - West pass-through strip to lane 0
+     - one (ungated region to lane 0)
+     - none
+   * - 3
+     - 631
+     - West pass-through strip to the ungated region
+     - none
+     - none
+   * - 4
+     - 631
+     - Ungated region to the east pass-through strip
+     - none
+     - none
+   * - 5
+     - 631
+     - Lane 1 to the east pass-through strip, through the APB slave
+     - two (lane 1 to ``pclk``, ``pclk`` to the ungated region)
+     - ``scan_lockup_5_0`` and ``scan_lockup_5_1``
+   * - 6
+     - 631
      - Lane 1
+     - none
      - none
    * - 7
      - 630
-     - East pass-through strip
-     - ``scan_lockup_7_0`` (east strip to APB slave) and
-       ``scan_lockup_7_1`` (APB slave to lane 1)
+     - Lane 1
+     - none
+     - none
 
 To shift, the tester holds ``scan_en`` high and both resets high, and drives
 ``test_clk`` into ``core_clk`` and ``pclk``. ``scan_en`` opens every clock
 gate through its test enable and holds every SRAM write and chip enable off.
 Each lockup latch is a ``DLLx1`` clocked by the tree of the flop before it.
 The project's scan shift simulation passes a pattern through every chain of
-the final netlist of run R9 (1,326 shift cycles). Only ``func`` and
+the final netlist (RUN_SHIFT). Only ``func`` and
 ``shift`` are constrained, so capture clocking is left to the chip's test
 plan.
 
@@ -395,47 +418,49 @@ each cleared by 0.072 um, so the chip's grid lands on them with V7 from M8.
 
 Sign-off computes the static drop with ideal supplies along the whole length
 of the 12 M7 pins of each net, at the power of the workload run, and finds
-6.04 mV on VDD and 5.69 mV on VSS in run R9, which is 0.86% and 0.81% of
+RUN_IR_VDD mV on VDD and RUN_IR_VSS mV on VSS in run RUN_REL, which is RUN_IR_PCT of
 the 0.7 V supply that it works at, against the specification's 3% per rail. A chip grid
 feeds the pins only where its M8 straps cross them, so its pitch counts. The
 table gives the drop of the block alone with horizontal M8 straps of 0.5 um
 at several pitches per net as the only source, from
 ``scripts/chip_grid_drop.tcl`` (``make chip-grid-drop``) on the placed
-database of run R6, which the release shares, with the macros at their budgeted power and the
-standard cells at the default activity at SS. That method is the flow's
-own and reads higher than sign-off's.
+database of run R12, which the release shares, with the macros at their
+budgeted power and the standard cells at the default activity at SS. That
+method is the flow's own and reads higher than sign-off's.
 
-.. list-table:: Drop of the block under a chip grid of M8 straps (flow's method, 0.63 V)
+.. list-table:: Drop of the block under a chip grid of M8 straps (flow's method, 0.63 V, run R12)
    :header-rows: 1
 
    * - M8 pitch per net (um)
      - VDD (mV)
      - VSS (mV)
    * - M7 pins fed along their length
-     - 7.90
-     - 7.44
+     - 5.50
+     - 5.23
    * - 5.4
-     - 8.99
-     - 8.47
+     - 6.59
+     - 6.27
    * - 10.8
-     - 8.82
-     - 8.71
+     - 6.41
+     - 6.50
    * - 21.6
-     - 11.10
-     - 11.00
+     - 8.68
+     - 8.77
    * - 32.4
-     - 13.00
-     - 13.30
+     - 10.40
+     - 10.90
    * - 43.2
-     - 18.70
-     - 18.30
+     - 16.20
+     - 16.10
 
 The budget is 18.9 mV per rail at SS. To leave the chip about half of it, its
-M8 straps should cross the block at most 10.8 um apart per net, and at most
-21.6 um apart if the chip's own drop stays under 7.8 mV. A strap of each net
+M8 straps should cross the block at most 21.6 um apart per net, and at most
+32.4 um apart if the chip's own drop stays under 8.0 mV. A strap of each net
 should lie within about 5 um of the pins' ends at y = 2.15 and 130.15 um. At
-43.2 um the block alone takes nearly the whole budget. In these runs the
-lowest strap lies half a pitch above the core's lower edge.
+43.2 um the block alone takes most of the budget. In these runs the lowest
+strap lies half a pitch above the core's lower edge. Release 1.1's placed
+database (run R6, one M5 strap of each net over lane 0's regfiles) read
+7.90 mV with the pins fed along their length and 11.10 mV at 21.6 um.
 
 .. list-table::
    :header-rows: 1

@@ -23,9 +23,14 @@ foreach port {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {
 detailed_placement
 
 # Layers
-# Clock wires stay on M4 and above, as the tree's wire estimate assumed. M2
-# and M3 keep more room free for the pin escapes of the cells.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Clock wires stay on M5 and above, as the tree's wire estimate (M5) assumes,
+# and M2 to M4 keep more room free for the pin escapes of the cells and the
+# macros' pins. With M4 allowed, the feed from the copy gate's repeater to its
+# far branch root took an M4 detour along the core's north edge, around the
+# table macros, 95 um for a 34 um hop, and the branch ended 25 ps later than
+# at the tree stage, at 371.0 ps, which the clock ECO could not take back
+# (run R12).
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.25
