@@ -12,10 +12,14 @@ These notes collect what the chip needs to place, clock, supply, program and
 test the block. What is seen at the ports and registers is specified in the
 Imandra-PIF Interface, and how the block works in the Imandra-PIF
 Specification. We point to their sections rather than repeat them. Figures
-come from run R9, the release run of release 1.1 (commit b9584cf), whose
-final database passes ``signoff run --release`` and the project's clock check
-in both modes at both corners. The views that go with it are in
-``release/``.
+come from run R13, the last dev run of the release 1.2 candidate (commit
+e347d26), whose final database passes every check of
+``signoff run --release`` but the two that compare it with the views and
+figures committed before it, and the project's clock check in both modes at
+both corners. Release 1.2 is not signed off until its release run passes;
+release 1.1 (run R9, commit b9584cf) is the signed-off release, and these
+notes as they stood at that commit go with it. The views of the candidate
+are in ``release/``.
 
 Core clock
 ----------
@@ -26,9 +30,9 @@ Core clock
 at SS and 3.0 fF at FF. The chip tree should treat the pin like the clock pin
 of a large macro with a known insertion delay. The Liberty models carry that
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising
-edge, 288.7 and 321.2 ps at SS, 169.2 and 209.1 ps at FF, run R9), and
-sign-off puts the mean clock arrival at the registers at 314.8 ps at SS and
-195.9 ps at FF.
+edge, 288.8 and 319.3 ps at SS, 168.9 and 201.9 ps at FF, run R13), and
+sign-off puts the mean clock arrival at the registers at 315.0 ps at SS and
+193.0 ps at FF.
 
 Every port budget is taken from that mean arrival at the port registers (see
 Port budgets). The chip must therefore balance the block's registers, not its
@@ -41,7 +45,7 @@ derived.
 Trunk as built
 ~~~~~~~~~~~~~~
 
-The plan is in the Imandra-PIF Specification, section Clocks. In run R9 the
+The plan is in the Imandra-PIF Specification, section Clocks. In run R13 the
 tree stage built it as follows, with every clock buffer and gate in LVT.
 
 .. list-table::
@@ -73,7 +77,7 @@ tree stage built it as follows, with every clock buffer and gate in LVT.
      - The pass-through strips, the other ungated flops in a north and a
        south group, and the fine clock gates through ``clock_ungated_gates``
 
-Below the taps the tree is built as branches of at most 250 sinks within
+Below the taps the tree is built as branches of at most 125 sinks within
 50 um (half width plus half height). A lane's flops are divided by side of
 its buffer column (inner toward the centre, outer toward the edge) and by
 third of the core's height, then split further where they spread. The outer
@@ -86,8 +90,8 @@ root more than 60 um from its tap gets a repeater half way. The tree builder
 makes the subtree under each branch root, and chains of ``BUFx4``, ``BUFx5``
 and ``BUFx3`` cells centre each branch on the tree stage's M5 wire estimate.
 After detailed routing the clock latency ECO re-centres every branch with
-less than 3 ps of room on the extracted wires. The final database of run R9
-holds 307 such delay cells.
+less than 3 ps of room on the extracted wires. The final database of run R13
+holds 361 such delay cells.
 
 .. figure:: pif_layout.png
 
@@ -108,8 +112,9 @@ NAME --out doc/clock_table.inc``.
 
 .. include:: clock_table.inc
 
-In run R9 the skew, the gate pins and the insertion window meet their
-targets in ``func`` and ``shift`` at both corners.
+In run R13 the skew, the gate pins and the insertion window meet their
+targets in ``func`` and ``shift`` at both corners. Clock nets are routed on M5
+to M7.
 
 pclk and test_clk
 ~~~~~~~~~~~~~~~~~
@@ -117,8 +122,8 @@ pclk and test_clk
 ``pclk`` enters on M6 at y = 130.19 um on the east edge. Its root buffer sits
 beside the pin and a tap at the centroid of its 93 sinks feeds one branch for
 the flops and one for the two fine gates. The tree is built to the same
-window as ``core_clk``, and sign-off puts its mean arrival at 313.2 ps at SS
-and 183.6 ps at FF (run R9). In ``func`` the two clocks are asynchronous,
+window as ``core_clk``, and sign-off puts its mean arrival at 312.7 ps at SS
+and 183.5 ps at FF (run R13). In ``func`` the two clocks are asynchronous,
 and every path between them is bounded in the constraints with its reason,
 so the chip needs no phase relation between them.
 
@@ -135,7 +140,7 @@ All 2,168 signal pins sit on the die edge, 0.4 um deep. North and south pins
 alternate between M5 and M7, west and east pins between M4 and M6. Positions
 are pin centres from the die's south-west corner, along x on the north and
 south edges and along y on the west and east edges, read from the final
-database of run R9.
+database of run R9; the floorplan stage that places them is unchanged since.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +403,7 @@ To shift, the tester holds ``scan_en`` high and both resets high, and drives
 gate through its test enable and holds every SRAM write and chip enable off.
 Each lockup latch is a ``DLLx1`` clocked by the tree of the flop before it.
 The project's scan shift simulation passes a pattern through every chain of
-the final netlist (RUN_SHIFT). Only ``func`` and
+the final netlist of run R13 (1,326 shift cycles). Only ``func`` and
 ``shift`` are constrained, so capture clocking is left to the chip's test
 plan.
 
@@ -418,7 +423,7 @@ each cleared by 0.072 um, so the chip's grid lands on them with V7 from M8.
 
 Sign-off computes the static drop with ideal supplies along the whole length
 of the 12 M7 pins of each net, at the power of the workload run, and finds
-RUN_IR_VDD mV on VDD and RUN_IR_VSS mV on VSS in run RUN_REL, which is RUN_IR_PCT of
+5.67 mV on VDD in run R13, which is 0.81% of
 the 0.7 V supply that it works at, against the specification's 3% per rail. A chip grid
 feeds the pins only where its M8 straps cross them, so its pitch counts. The
 table gives the drop of the block alone with horizontal M8 straps of 0.5 um
@@ -469,30 +474,32 @@ database (run R6, one M5 strap of each net over lane 0's regfiles) read
    * - Workload
      - Measured by
      - Corner
-     - Power (run R9)
+     - Power (run R13)
    * - Testbench workload run, both lanes at full rate
      - Sign-off's power check
      - TT
-     - 45.31 mW, of which macros 32.0 mW, standard cells 13.31 mW (clock
-       3.81, sequential 3.20, combinational 6.30)
+     - 43.12 mW, of which macros 32.0 mW, standard cells 11.11 mW (clock
+       3.52, sequential 3.22, combinational 4.38)
    * - Full load, both lanes and random pass-through data every cycle
      - ``scripts/idle_power.py``
      - SS
-     - 31.08 mW of standard cells
+     - 28.57 mW of standard cells
    * - 300G setting, lane 1 disabled, lane 0 at full rate, pass-through active
      - ``scripts/idle_power.py``
      - SS
-     - 20.01 mW of standard cells (64.4% of full load)
+     - 18.19 mW of standard cells (63.7% of full load)
    * - Idle, both lanes off and the pass-through idle
      - ``scripts/idle_power.py``
      - SS
-     - 4.72 mW of standard cells (15.2% of full load)
+     - 4.46 mW of standard cells (15.6% of full load)
 
 The macro power rests on the budgeted figures in the specification's limits
 and on the macros' typical-only views, so it is an estimate, and so is the
 drop that it feeds. With the macros' views added at their own typical corner,
-``scripts/idle_power.py`` reports 48.6 mW in the 300G setting and 83.9 mW at
-full load, which mixes corners and is only a rough guide.
+``scripts/idle_power.py`` reports 46.8 mW in the 300G setting and 81.4 mW at
+full load (run R13), which mixes corners and is only a rough guide. Release
+1.1 (run R9) drew 45.31 mW on the workload, and 31.08, 20.01 and 4.72 mW of
+standard cells at full load, in the 300G setting and idle.
 
 Views
 -----
@@ -501,8 +508,9 @@ Views
 final database, and ``make gds`` the layout. The abstract, the netlist, both
 timing models and both constraint sets of the release are committed in
 ``release/``, and ``signoff run`` requires the ones that it builds to equal
-them. The GDS and the SPEF files stay build outputs; their sizes and
-checksums are in the release record.
+them. The folder now holds the release 1.2 candidate's views, written by run
+R13; release 1.1's are in it at commit b9584cf. The GDS and the SPEF files
+stay build outputs; their sizes and checksums are in the run's record.
 
 .. list-table::
    :header-rows: 1
@@ -547,7 +555,9 @@ Open items
 * Sign-off feeds the M7 pins along their whole length. The drop under a real
   chip grid depends on its M8 pitch (see Power), and the chip's bumps are not
   known here. No chip-level grid has been built on the abstract.
-* Lane 0's regfiles have one M5 strap of each net, against two at lane 1, and
-  have the block's worst drop (design review G2).
+* In release 1.1 lane 0's regfiles have one M5 strap of each net, against
+  two at lane 1, and the block's worst drop (design review G2). The release
+  1.2 candidate gives every regfile and the pilot table two; it is not signed
+  off until its release run passes.
 * Skew between the two clock pins in ``shift``, and capture clocking, are not
   analysed.

@@ -168,3 +168,23 @@ Hold is at FF once the tree is built. Area is standard cells and macros.
      - 0 (router and sign-off)
      - 9,043
      - 43,298
+   * - :doc:`r12_release_candidate` (R12)
+     - 594cc0f to a3ed392, clean worktree
+     - GDS, views, ``signoff run --release`` (FAIL: slack, rebuilt, record) and every own check (clock check FAIL)
+     - +34.0 (sign-off)
+     - 0
+     - -3.4 in ``shift`` (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 8,921
+     - 43,486
+   * - :doc:`r12_release_candidate` (R13)
+     - e347d26, R12's folder from global route
+     - GDS, views, ``signoff run --release`` (FAIL: rebuilt, record only) and every own check (all pass); release 1.2 candidate
+     - +36.9 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 8,920
+     - 43,311

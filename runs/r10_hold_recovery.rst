@@ -294,7 +294,9 @@ wire length). The other two are faults of the change:
   are false in ``func``. Every hold repair and both trims ran in ``func``,
   and four of those paths missed by up to 8.9 ps at FF. The global route
   stage now repairs hold in the shift constraints too, and the trims read
-  both modes and keep the worse slack.
+  both modes and keep the worse slack. (Both were replaced after run R12,
+  which found that a session reading the shift constraints over func's
+  stopped the timer: see ``r12_release_candidate``.)
 
 The project's clock check failed at SS in both modes::
 

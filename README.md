@@ -12,12 +12,12 @@ sequence tables. The block is built flat in ASAP7 at 1,125 MHz (888.9 ps) at
 the SS corner, with ten SRAM macros, and handed to the chip as a 132.30 um
 square hard block (see the Imandra-PIF Integration Notes in `doc/`).
 
-![M7 supply pins and clock trunk (run R9)](runs/r9_supply.png)
+![M7 supply pins and clock trunk (run R13)](runs/r13_supply.png)
 
-Run R9's final layout: the VDD and VSS straps on M7 (red), which are the
-block's supply pins, the routed trunk of both clocks (cyan) and the outlines
-of the ten SRAM macros. Drawn by `flow/scripts/image.tcl` with
-`IMAGE_MODE=supply` (`make supply-image`).
+Run R13's final layout (the release 1.2 candidate): the VDD and VSS straps on
+M7 (red), which are the block's supply pins, the routed trunk of both clocks
+(cyan) and the outlines of the ten SRAM macros. Drawn by
+`flow/scripts/image.tcl` with `IMAGE_MODE=supply` (`make supply-image`).
 
 ## Targets and results
 
@@ -50,44 +50,69 @@ How these were reached is in `runs/r6_m7_grid.rst`. Release 1.0 can still be
 rebuilt from its own commit: `git checkout 0baf0ad` and
 `make signoff THREADS=8` with an empty build folder.
 
-### Release 1.2 in progress
+### Release 1.2 candidate
 
 Release 1.2 takes back the area and power that release 1.1 spent on hold
-buffers and on the scan order. Its flow is on main but not yet signed off.
-Its last run, R11, failed sign-off on two faults of the change, and the
-project's clock check at one wide branch; the flow has been changed for all
-three since, and no release run has been made. Until then release 1.1
-(commit b9584cf) is the release, and `release/` holds its views. The changes,
-with their reasons in `runs/r10_hold_recovery.rst` and in the Specification,
-sections Clocks, Scan, Power grid and Hold repair:
+buffers and on the scan order. Its flow is on main and is not yet signed
+off: its dev run R13 (commit e347d26, a clean worktree, from the global route
+stage of run R12's build folder) passes every sign-off check but `rebuilt`
+and `record`, and every own check. Those two fail in any run ahead of a
+release, since they compare with the committed views and figures; `release/`
+now holds R13's views and `runs/signoff.csv` its figures (a
+`signoff run --record` on R13's final database). The release run, one
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout with
+an empty build folder and an empty HOME, has not been made. Until it passes,
+release 1.1 is the release: `git checkout b9584cf` and
+`make signoff THREADS=8` with an empty build folder rebuild it, and its views
+are in `release/` at that commit. The record of R12 and R13 is
+`runs/r12_release_candidate.rst`; how the change was measured and planned is
+in `runs/r10_hold_recovery.rst` and in the Specification, sections Clocks,
+Scan, Power grid and Hold repair. The changes from release 1.1:
 
 - Hold repair in delay steps with the kit's hold cells (HB4xp67, HB2xp67,
   HB1xp67), which give up to four times the delay of a BUFx2 for their area.
   The platform bars every `*xp*` cell to ease pin access and congestion. Here
-  they are allowed in the hold repair only, and detailed routing of R10 and
-  R11 ended with no violation.
+  they are allowed in the hold repair only, and detailed routing of R10 to
+  R13 ended with no violation.
 - A repair margin of 15 ps at FF, derived in the Specification, and a trim of
-  every hold buffer past its need at global route and in the hold ECO.
+  every hold buffer past its need at global route and in the hold ECO, which
+  read one mode each. Hold in `shift` is mended by the hold ECO from a
+  session of its own, since a session that reads the shift constraints over
+  func's kept func's exceptions and stopped the timer (R12's record).
 - Scan stitched by clock region: 3 crossings instead of 374, and no hold
-  buffer on a scan hop between regions (599 in R9).
+  buffer on a scan hop between regions (599 in R9). Each chain ends on a port
+  buffer made by the stitching stage.
 - The training table's staging flops set beside the table, a cluster span
-  limit at any size, and M5 straps at 1.9 um, two of each net over every
-  regfile and the pilot table (design review C5 and G2).
+  limit at any size, branches of at most 125 sinks, and M5 straps at 1.9 um,
+  two of each net over every regfile and the pilot table (design review C5
+  and G2).
+- Clock nets routed on M5 to M7, as the tree's wire estimate assumes: with M4
+  allowed, one branch feed took a 95 um detour in R12 and its branch ended at
+  371.0 ps.
 
-R11 against R9. R11 is a working-folder run, not a release run; its sign-off
-figures come from `signoff run --release` on its final database, and the
-power figures from the own checks and `make hold-classes` on it.
+Release 1.1 (R9) against the 1.2 candidate (R13), for the README's targets
+and the change's own. R13's sign-off figures come from its
+`signoff run --release`, the rest from the own checks and `make hold-classes`
+on its final database.
 
-| figure | R9 (release 1.1) | R11 |
+| figure | R9 (release 1.1, b9584cf) | R13 (1.2 candidate, e347d26) |
 |---|---|---|
-| hold buffers, count and area | 8,626 BUFx2, 628.8 um2 | 3,906 (973 HB4xp67, 1,093 HB2xp67, 1,681 HB1xp67, 159 BUFx2), 288.6 um2 |
-| hold buffers' standard-cell power at full load (SS) | 2.50 mW | 0.85 mW |
-| standard-cell area, placed cells | 5,495.9 um2, 44,137 | 5,146.4 um2, 39,288 |
-| standard-cell power at full load (SS), workload (TT), 300G, idle | 31.08, 13.31, 20.01, 4.72 mW (idle 15.2%) | 29.21, 11.47, 18.59, 4.82 mW (idle 16.5%) |
-| setup at SS, hold at FF, `func` | +42.2 ps, +11.2 ps | +40.2 ps, +8.5 ps |
-| hold at FF, `shift` | +11.2 ps | -8.9 ps |
-| static IR drop, VDD | 0.86% | 0.77% |
-| insertion delay at SS | 282.7 to 348.6 ps | 351.0 ps at one lane 1 branch |
+| setup slack at SS, `func`; `shift` | +42.2 ps; +4,793.0 ps | +36.9 ps; +4,660.0 ps |
+| hold slack at FF, `func` and `shift` | +11.2 ps | +11.8 ps |
+| hold buffers, count and area | 8,626 BUFx2, 628.8 um2 | 3,750 (993 HB4xp67, 1,299 HB2xp67, 1,247 HB1xp67, 211 BUFx2), 284.2 um2 (45.2%) |
+| hold buffers' standard-cell power at full load (SS) | 2.50 mW | 0.82 mW |
+| standard-cell area, placed cells | 5,495.9 um2, 44,137 (48,147 with taps) | 5,140.0 um2, 39,301 (43,311 with taps) |
+| standard-cell power at full load (SS), workload (TT), 300G, idle | 31.08, 13.31, 20.01, 4.72 mW (idle 15.2%) | 28.57, 11.11, 18.19, 4.46 mW (idle 15.6%) |
+| power on the workload, block | 45.31 mW | 43.12 mW |
+| insertion delay at SS, `core_clk`; `pclk` | 282.7 to 348.6 ps; 290.1 to 335.5 ps | 283.2 to 346.9 ps; 288.8 to 335.7 ps |
+| least room of a cluster in the window (target 10 ps) | 1 to 3 ps at the staging clusters | 3.1 ps; staging words 4.1 to 6.2 ps |
+| skew, clock check at SS and FF; sign-off | 17.6, 33.2 ps; 47.7 ps | 15.1, 26.5 ps; 45.4 ps |
+| regional gate clock pins at SS | 82.3 ps | 77.5 ps |
+| static IR drop, VDD | 0.86% (6.04 mV) | 0.81% (5.67 mV) |
+| scan: chains, region crossings | 8 of 630 to 631 flops, 350 | 8 of 630 to 631 flops, 3 |
+| DRC, LVS; router violations, overflow | clean; 0, 0 | clean; 0, 0 |
+| gated share, SLVT share | 94.9%, 0.0% | 94.9%, 0.0% |
+| coverage; mutants caught | 99.3%, 98.0%; 29 of 30, 20 of 20 | the same |
 
 RTL freeze is declared at commit aeb1ba6, with the outline fixed at a core of
 127.98 um square (474 rows) inside a 132.30 um die, 17,503 um2. Later RTL
@@ -150,27 +175,30 @@ repairs slew and setup on the routed database before it mends hold (`runs/r2_eco
   holds a write across the end of a core reset (released with, before and
   after the APB reset) and checks the outcome that the interface gives; it
   passes on the design and on the mutant alike.
-- Release 1.2 is not signed off. Run R11 failed sign-off on the output port
-  buffers at seven chain ends, which the global route stage never put in
-  (its lookup of the port matched nothing), and on hold in `shift` at four
-  paths from the APB slave's held write data (-8.9 ps at FF). The project's
-  clock check failed at lane 1's inner middle branch (351.0 ps at SS,
-  68.7 ps wide after routing). The flow now makes an output's port buffer in
-  the database directly, repairs hold in the shift constraints, trims in both
-  modes, and splits branches over 125 sinks. These fixes have not been run
-  through the global route stage: five trials of that stage on R11's tree
-  database ended without a message, at different steps (one with the tree of
-  125 sinks and R11's scripts finished).
-- In R11 no cell cluster ends 10 ps inside the insertion window at SS: the
-  staging words end 5.8 to 8.3 ps inside, and 70 of 80 branches less than
-  10 ps. With the 5% derates a compact branch at about 315 ps is about 48 ps
-  wide, so a centred branch keeps at most 11 ps at either end. Three changes
-  were made toward it: the staging flops beside the table, the span limit at
-  any size, and 125 sinks a branch.
-- The hold repair still ends above its margin: in R11 the input ports keep
-  30.7 ps (`rx_data`) and 25.0 ps (`map_data`) of hold at FF at the median,
-  against the 15 ps margin (R9: 36.5 and 25.7). Hold at FF in `func` is
-  +8.5 ps, under the 10 ps that the block keeps for the chip.
+- Release 1.2 is not signed off. Its dev run R13 passes every sign-off
+  check but `rebuilt` and `record` (which compare with the views and figures
+  that were then committed, release 1.1's) and every own check; its views and
+  figures are now committed, and the release run from a clean checkout has
+  not been made. R13 ran from R12's build folder at the global route stage,
+  so its synthesis to tree stages ran from commit 594cc0f (unchanged since
+  for those stages); the release run rebuilds all of them.
+- No cell cluster ends 10 ps inside the insertion window at SS: in R13 the
+  least room is 3.1 ps, the staging words keep 4.1 to 6.2 ps, and 7 of 93
+  branches in `func` keep 10 ps. With the 5% derates a compact branch at
+  about 315 ps is about 48 ps wide, so a centred branch keeps at most 11 ps
+  at either end, and the clock ECO centres only the branches within 3 ps of
+  an end. Three changes were made toward it: the staging flops beside the
+  table, the span limit at any size, and 125 sinks a branch.
+- The hold repair still ends above its margin at the `rx_data` inputs: in R13
+  they keep 31.3 ps of hold at FF at the median and `map_data` 20.5 ps,
+  against the 15 ps margin and the target of about 20 ps (R9: 36.5 and
+  25.7).
+- The hold ECO mends a shift endpoint with two BUFx2 whatever its slack: in
+  R12, whose late branch left `u_control.access_data` at -25.8 ps in `shift`
+  before the ECO, two were not enough (-3.4 ps at sign-off). In R13 the worst
+  was -2.6 ps before the ECO.
+- The clock ECO never takes out a chain's first cell, so a branch that comes
+  late by more than its chain's tail can give cannot be centred (R12).
 - The clock latency ECO centres branches without looking at data slack; it
   changes only branches with less than 3 ps of room, and the hold ECO stage
   repairs setup and slew after it (design review C3).
@@ -179,7 +207,7 @@ repairs slew and setup on the routed database before it mends hold (`runs/r2_eco
   its M8 straps cross, which the Integration Notes give by pitch. The chip's
   bumps are not known here, and no chip-level grid has been built on the
   abstract. In release 1.1 lane 0's regfiles have one M5 strap of each net
-  and the worst drop; the flow now gives them two (R11: 0.77% on VDD).
+  and the worst drop; the flow now gives them two (R13: 0.81% on VDD).
 - sign-off's DRC runs on 40 of the die's 196 windows (its default draw).
 - Read by OpenSTA in `shift`, the flops behind clock gates are untimed,
   since OpenSTA passes no rising edge through a gate whose SE is held at 1;
@@ -232,7 +260,9 @@ folder.
     make route final gds views
     make check-floorplan
     make signoff        # every stage to GDS and views, signoff run, then the own checks
-    make signoff SIGNOFF_FLAGS=--record   # also writes the run's figures to runs/signoff.csv
+    make signoff SIGNOFF_FLAGS=--record   # writes the run's figures to runs/signoff.csv; not with --release
+    make hold-classes   # hold buffers by class with area and power, after make signoff
+    make worst-paths    # five worst setup (SS, func) and hold (FF, both modes) paths, after make signoff
 
 `make signoff` runs every own check even when one fails, and fails if any
 check fails. It also runs `tests/shares/probe_shares.py`, which writes two

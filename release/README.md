@@ -1,10 +1,12 @@
-# Hand-off views of release 1.1
+# Hand-off views of the release 1.2 candidate
 
 These files are the views that chip integration takes. `make views` wrote
-them from the final database of run R8, and the release run R9 (commit
-b9584cf) built them again byte for byte. `signoff run` compares each with the
-one that it builds (`[[rebuilt]]` in `signoff/pif.toml`), so they change only
-with a new release.
+them from the final database of run R13, the last dev run of release 1.2.
+Release 1.2 is not signed off yet: its release run, one `make signoff` from a
+clean checkout with `signoff run --release`, must build them again byte for
+byte. `signoff run` compares each with the one that it builds (`[[rebuilt]]`
+in `signoff/pif.toml`), so they change only with a new release. Release 1.1's
+views, which are signed off, are in this folder at commit b9584cf.
 
 | file | view |
 |---|---|
@@ -15,6 +17,6 @@ with a new release.
 
 The GDS and the SPEF files are build outputs (`build/flow/6_final.gds`,
 `build/flow/views/pif_slow.spef`, `build/flow/views/pif_fast.spef`). Their
-sizes and checksums for this release are in the release record in `runs/`.
+sizes and checksums for R13 are in `runs/r12_release_candidate.rst`.
 How the block is placed, clocked, supplied and programmed is in the
 Imandra-PIF Integration Notes.
