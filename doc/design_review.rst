@@ -205,7 +205,9 @@ part of the Imandra-PIF Specification and the Imandra-PIF Interface.
        3 um, and the span limit applies at any size down to 16 sinks
        (release 1.2). The derate alone makes a compact branch about 50 ps
        wide at SS, so a branch can end at most about 10 ps inside the window.
-     - Runs R10 and R11 (``5_2_clock.clock.rpt``, ``scripts/clock_regions.tcl``)
+     - Runs R10, R11 and the release run R15 (``5_2_clock.clock.rpt``,
+       ``scripts/clock_regions.tcl``: staging words 4.1 to 6.2 ps inside the
+       window at SS in R15, the 10 ps target missed and listed)
    * - C6
      - The ECO reads its parasitics without the check for unmatched nodes
        that the other stages have, and legalizes new cells flush against
@@ -236,7 +238,8 @@ part of the Imandra-PIF Specification and the Imandra-PIF Interface.
        and the pilot table (release 1.2). In run R7 this moved the table
        staging clusters out of the window, which C5's fix now keeps compact.
        The grid stage counts the straps over each macro and stops below two.
-     - Runs R7, R10 and R11 (``pdn.straps.rpt``, sign-off ir)
+     - Runs R7, R10, R11 and the release run R15 (``pdn.straps.rpt``,
+       sign-off ir: VDD 4.23 mV at lane 0's regfile, 6.04 mV in R9)
    * - G3
      - The specification's estimate of the added drop (under 1 mV) used the
        block's mean current density, but a regfile draws about 17 uA per um2,

@@ -11,15 +11,14 @@ takes ``core_clk`` from the chip tree at the middle of its north edge and
 These notes collect what the chip needs to place, clock, supply, program and
 test the block. What is seen at the ports and registers is specified in the
 Imandra-PIF Interface, and how the block works in the Imandra-PIF
-Specification. We point to their sections rather than repeat them. Figures
-come from run R13, the last dev run of the release 1.2 candidate (commit
-e347d26), whose final database passes every check of
-``signoff run --release`` but the two that compare it with the views and
-figures committed before it, and the project's clock check in both modes at
-both corners. Release 1.2 is not signed off until its release run passes;
-release 1.1 (run R9, commit b9584cf) is the signed-off release, and these
-notes as they stood at that commit go with it. The views of the candidate
-are in ``release/``.
+Specification. We point to their sections rather than repeat them. The
+notes describe release 1.2 (commit 7271aeb). Its figures come from its
+release run R15, one ``make signoff`` from a clean checkout with
+``signoff run --release``, which gave SIGNOFF PASS with every own check
+passing, and which rebuilt the final database of the last dev run, R13,
+byte for byte; where a figure names R13, R15 gives the same. Release 1.1
+(run R9, commit b9584cf) is the previous release, and these notes as they
+stood at that commit go with it.
 
 Core clock
 ----------
@@ -30,7 +29,7 @@ Core clock
 at SS and 3.0 fF at FF. The chip tree should treat the pin like the clock pin
 of a large macro with a known insertion delay. The Liberty models carry that
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising
-edge, 288.8 and 319.3 ps at SS, 168.9 and 201.9 ps at FF, run R13), and
+edge, 288.8 and 319.3 ps at SS, 168.9 and 201.9 ps at FF, run R15), and
 sign-off puts the mean clock arrival at the registers at 315.0 ps at SS and
 193.0 ps at FF.
 
@@ -45,8 +44,8 @@ derived.
 Trunk as built
 ~~~~~~~~~~~~~~
 
-The plan is in the Imandra-PIF Specification, section Clocks. In run R13 the
-tree stage built it as follows, with every clock buffer and gate in LVT.
+The plan is in the Imandra-PIF Specification, section Clocks. In runs R13
+and R15 the tree stage built it as follows, with every clock buffer and gate in LVT.
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +89,8 @@ root more than 60 um from its tap gets a repeater half way. The tree builder
 makes the subtree under each branch root, and chains of ``BUFx4``, ``BUFx5``
 and ``BUFx3`` cells centre each branch on the tree stage's M5 wire estimate.
 After detailed routing the clock latency ECO re-centres every branch with
-less than 3 ps of room on the extracted wires. The final database of run R13
-holds 361 such delay cells.
+less than 3 ps of room on the extracted wires. The final database of runs
+R13 and R15 holds 361 such delay cells.
 
 .. figure:: pif_layout.png
 
@@ -112,7 +111,7 @@ NAME --out doc/clock_table.inc``.
 
 .. include:: clock_table.inc
 
-In run R13 the skew, the gate pins and the insertion window meet their
+In run R15 the skew, the gate pins and the insertion window meet their
 targets in ``func`` and ``shift`` at both corners. Clock nets are routed on M5
 to M7.
 
@@ -123,7 +122,7 @@ pclk and test_clk
 beside the pin and a tap at the centroid of its 93 sinks feeds one branch for
 the flops and one for the two fine gates. The tree is built to the same
 window as ``core_clk``, and sign-off puts its mean arrival at 312.7 ps at SS
-and 183.5 ps at FF (run R13). In ``func`` the two clocks are asynchronous,
+and 183.5 ps at FF (run R15). In ``func`` the two clocks are asynchronous,
 and every path between them is bounded in the constraints with its reason,
 so the chip needs no phase relation between them.
 
@@ -403,7 +402,7 @@ To shift, the tester holds ``scan_en`` high and both resets high, and drives
 gate through its test enable and holds every SRAM write and chip enable off.
 Each lockup latch is a ``DLLx1`` clocked by the tree of the flop before it.
 The project's scan shift simulation passes a pattern through every chain of
-the final netlist of run R13 (1,326 shift cycles). Only ``func`` and
+the final netlist of run R15 (1,326 shift cycles). Only ``func`` and
 ``shift`` are constrained, so capture clocking is left to the chip's test
 plan.
 
@@ -423,9 +422,9 @@ each cleared by 0.072 um, so the chip's grid lands on them with V7 from M8.
 
 Sign-off computes the static drop with ideal supplies along the whole length
 of the 12 M7 pins of each net, at the power of the workload run, and finds
-5.67 mV on VDD in run R13, which is 0.81% of
-the 0.7 V supply that it works at, against the specification's 3% per rail. A chip grid
-feeds the pins only where its M8 straps cross them, so its pitch counts. The
+4.23 mV on VDD and 5.67 mV on VSS in run R15, which are 0.60% and 0.81%
+of the 0.7 V supply that it works at, against the specification's 3% per
+rail. A chip grid feeds the pins only where its M8 straps cross them, so its pitch counts. The
 table gives the drop of the block alone with horizontal M8 straps of 0.5 um
 at several pitches per net as the only source, from
 ``scripts/chip_grid_drop.tcl`` (``make chip-grid-drop``) on the placed
@@ -474,7 +473,7 @@ database (run R6, one M5 strap of each net over lane 0's regfiles) read
    * - Workload
      - Measured by
      - Corner
-     - Power (run R13)
+     - Power (run R15)
    * - Testbench workload run, both lanes at full rate
      - Sign-off's power check
      - TT
@@ -497,7 +496,7 @@ The macro power rests on the budgeted figures in the specification's limits
 and on the macros' typical-only views, so it is an estimate, and so is the
 drop that it feeds. With the macros' views added at their own typical corner,
 ``scripts/idle_power.py`` reports 46.8 mW in the 300G setting and 81.4 mW at
-full load (run R13), which mixes corners and is only a rough guide. Release
+full load (run R15), which mixes corners and is only a rough guide. Release
 1.1 (run R9) drew 45.31 mW on the workload, and 31.08, 20.01 and 4.72 mW of
 standard cells at full load, in the 300G setting and idle.
 
@@ -508,8 +507,9 @@ Views
 final database, and ``make gds`` the layout. The abstract, the netlist, both
 timing models and both constraint sets of the release are committed in
 ``release/``, and ``signoff run`` requires the ones that it builds to equal
-them. The folder now holds the release 1.2 candidate's views, written by run
-R13; release 1.1's are in it at commit b9584cf. The GDS and the SPEF files
+them. The folder holds release 1.2's views, written by run
+R13 and built again byte for byte by its release run R15; release 1.1's are
+in it at commit b9584cf. The GDS and the SPEF files
 stay build outputs; their sizes and checksums are in the run's record.
 
 .. list-table::
@@ -556,8 +556,8 @@ Open items
   chip grid depends on its M8 pitch (see Power), and the chip's bumps are not
   known here. No chip-level grid has been built on the abstract.
 * In release 1.1 lane 0's regfiles have one M5 strap of each net, against
-  two at lane 1, and the block's worst drop (design review G2). The release
-  1.2 candidate gives every regfile and the pilot table two; it is not signed
-  off until its release run passes.
+  two at lane 1, and the block's worst drop (design review G2). Release
+  1.2 gives every regfile and the pilot table two (VDD 0.60% in run R15,
+  against 0.86% in release 1.1).
 * Skew between the two clock pins in ``shift``, and capture clocking, are not
   analysed.

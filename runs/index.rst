@@ -188,3 +188,23 @@ Hold is at FF once the tree is built. Area is standard cells and macros.
      - 0 (router and sign-off)
      - 8,920
      - 43,311
+   * - :doc:`r14_release` (R14)
+     - 7271aeb, clean clone, empty build and HOME
+     - GDS, views, ``signoff run --release`` and every own check, all passing; lock check not applicable (no locked copies beside that checkout), so not the release run
+     - +36.9 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 8,920
+     - 43,311
+   * - :doc:`r14_release` (R15)
+     - 7271aeb, clean clone beside the locked copies, empty build and HOME
+     - release run of release 1.2: SIGNOFF PASS, every own check passes; every database equal to R13's
+     - +36.9 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 8,920
+     - 43,311

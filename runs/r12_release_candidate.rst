@@ -126,9 +126,9 @@ R12's other figures, for comparison with R9 (release 1.1):
      - 31.08, 20.01, 4.72 mW (15.2%)
      - 28.51, 18.16, 4.45 mW (15.6%)
      - ``scripts/idle_power.py``
-   * - Static IR drop, VDD
-     - 0.86% (6.04 mV)
-     - 0.83% (5.79 mV)
+   * - Static IR drop, VDD; VSS
+     - 0.86% (6.04 mV); 0.81% (5.69 mV)
+     - 0.60% (4.23 mV); 0.83% (5.79 mV)
      - sign-off
    * - Skew, clock check at SS and FF
      - 17.6, 33.2 ps
@@ -405,8 +405,8 @@ distance from the nearer end of the 280 to 350 ps window.
      - to 346.9
      - 3.1 (``clock_lane1_inner_north_2``); 7 of 93 branches keep 10 ps in ``func``, 9 of 96 in ``shift``
    * - Table staging words ``u_tables.g_stage[0]`` to ``[7]``
-     - 284.1 to 285.4
-     - 334.2 to 335.9
+     - 284.1 to 286.2
+     - 334.6 to 337.0
      - 4.1 to 6.2
    * - Copy gate's far branch (R12's failure)
      - 287.6

@@ -12,68 +12,41 @@ sequence tables. The block is built flat in ASAP7 at 1,125 MHz (888.9 ps) at
 the SS corner, with ten SRAM macros, and handed to the chip as a 132.30 um
 square hard block (see the Imandra-PIF Integration Notes in `doc/`).
 
-![M7 supply pins and clock trunk (run R13)](runs/r13_supply.png)
+![M7 supply pins and clock trunk (runs R13 and R15)](runs/r13_supply.png)
 
-Run R13's final layout (the release 1.2 candidate): the VDD and VSS straps on
-M7 (red), which are the block's supply pins, the routed trunk of both clocks
-(cyan) and the outlines of the ten SRAM macros. Drawn by
-`flow/scripts/image.tcl` with `IMAGE_MODE=supply` (`make supply-image`).
+The final layout of release 1.2 (run R13, whose final database the release
+run R15 rebuilt byte for byte): the VDD and VSS straps on M7 (red), which are
+the block's supply pins, the routed trunk of both clocks (cyan) and the
+outlines of the ten SRAM macros. Drawn by `flow/scripts/image.tcl` with
+`IMAGE_MODE=supply` (`make supply-image`).
 
 ## Targets and results
 
-Release 1.1 is commit b9584cf. Its figures come from run R9, one
+Release 1.2 is commit 7271aeb. Its figures come from run R15, one
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of
-that commit, with an empty build folder and an empty HOME: synthesis to GDS,
-both clock latency ECO passes, the hold ECO, views, `signoff run --release`
-and every own check, in 104.4 minutes. It gives
-**SIGNOFF PASS pif: 30 passed** (both modes, SS, TT and FF, extracted
-parasitics, with the release bars), and every own check passes, so the block
-is signed off. Sign-off there also found the committed hand-off views in
-`release/` equal to the ones just built, and the main figures within 2% of
-`runs/signoff.csv`. The record is `runs/r9_release.rst`. The block is flat,
-so the sign-off timing is the flat timing of the whole design.
-
-Release 1.1 changes three things from release 1.0 (commit 0baf0ad, run R5):
-
-- The supply pins are 12 vertical M7 straps per net, joined to the M6 and M5
-  straps below, and the abstract leaves them clear. In release 1.0 the pins
-  were the M6 straps under an M7 obstruction over the whole die, which a chip
-  grid on M8 and above could not reach.
-- The hold ECO takes out hold buffers that the tree stage left on paths short
-  of setup room. In release 1.0 up to six BUFx2 followed each `rx_data` input,
-  and the five worst setup paths (+4.8 to +9.2 ps) were such inputs that
-  kept 70 to 95 ps of hold at FF. It also mends hold within 12 ps at FF, to keep release 1.0's margin.
-- The hand-off views are committed in `release/`, and the 300G power is
-  measured.
-
-How these were reached is in `runs/r6_m7_grid.rst`. Release 1.0 can still be
-rebuilt from its own commit: `git checkout 0baf0ad` and
-`make signoff THREADS=8` with an empty build folder.
-
-### Release 1.2 candidate
+that commit, with an empty build folder, an empty HOME and the locked limits
+beside it: synthesis to GDS, both clock latency ECO passes, the hold ECO,
+views, `signoff run --release` and every own check, in 104.6 minutes.
+It gives **SIGNOFF PASS pif: 30 passed** (both modes, SS, TT and FF,
+extracted parasitics, with the release bars), and every own check passes, so
+the block is signed off. Sign-off also found the committed hand-off views in
+`release/` equal to the ones just built, and every recorded figure equal to
+`runs/signoff.csv`: R15 rebuilt the final database of the last dev run,
+R13, byte for byte. The record is `runs/r14_release.rst`. The block is flat, so
+the sign-off timing is the flat timing of the whole design.
 
 Release 1.2 takes back the area and power that release 1.1 spent on hold
-buffers and on the scan order. Its flow is on main and is not yet signed
-off: its dev run R13 (commit e347d26, a clean worktree, from the global route
-stage of run R12's build folder) passes every sign-off check but `rebuilt`
-and `record`, and every own check. Those two fail in any run ahead of a
-release, since they compare with the committed views and figures; `release/`
-now holds R13's views and `runs/signoff.csv` its figures (a
-`signoff run --record` on R13's final database). The release run, one
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout with
-an empty build folder and an empty HOME, has not been made. Until it passes,
-release 1.1 is the release: `git checkout b9584cf` and
-`make signoff THREADS=8` with an empty build folder rebuild it, and its views
-are in `release/` at that commit. The record of R12 and R13 is
-`runs/r12_release_candidate.rst`; how the change was measured and planned is
-in `runs/r10_hold_recovery.rst` and in the Specification, sections Clocks,
-Scan, Power grid and Hold repair. The changes from release 1.1:
+buffers and on the scan order, without giving up what 1.1 met. How the cost
+was measured and the change planned is in `runs/r10_hold_recovery.rst`, the
+dev runs in `runs/r12_release_candidate.rst`, and the method in the
+Specification, sections Clocks, Scan, Power grid and Hold repair. The
+changes from release 1.1:
 
 - Hold repair in delay steps with the kit's hold cells (HB4xp67, HB2xp67,
   HB1xp67), which give up to four times the delay of a BUFx2 for their area.
   The platform bars every `*xp*` cell to ease pin access and congestion. Here
   they are allowed in the hold repair only, and detailed routing of R10 to
-  R13 ended with no violation.
+  R15 ended with no violation.
 - A repair margin of 15 ps at FF, derived in the Specification, and a trim of
   every hold buffer past its need at global route and in the hold ECO, which
   read one mode each. Hold in `shift` is mended by the hold ECO from a
@@ -90,12 +63,18 @@ Scan, Power grid and Hold repair. The changes from release 1.1:
   allowed, one branch feed took a 95 um detour in R12 and its branch ended at
   371.0 ps.
 
-Release 1.1 (R9) against the 1.2 candidate (R13), for the README's targets
-and the change's own. R13's sign-off figures come from its
-`signoff run --release`, the rest from the own checks and `make hold-classes`
-on its final database.
+Release 1.1 (commit b9584cf, run R9, record `runs/r9_release.rst`) can
+still be rebuilt from its own commit: `git checkout b9584cf` and
+`make signoff THREADS=8` with an empty build folder; its views are in
+`release/` at that commit. So can release 1.0 (commit 0baf0ad, run R5).
 
-| figure | R9 (release 1.1, b9584cf) | R13 (1.2 candidate, e347d26) |
+Release 1.1 (R9) against release 1.2 (R15), for the README's targets and
+the change's own. Sign-off figures come from each release run's
+`signoff run --release`, the rest from the own checks and
+`make hold-classes` on its final database. Every figure of the target table
+below is set beside R9's in `runs/r14_release.rst`.
+
+| figure | R9 (release 1.1, b9584cf) | R15 (release 1.2, 7271aeb) |
 |---|---|---|
 | setup slack at SS, `func`; `shift` | +42.2 ps; +4,793.0 ps | +36.9 ps; +4,660.0 ps |
 | hold slack at FF, `func` and `shift` | +11.2 ps | +11.8 ps |
@@ -108,11 +87,18 @@ on its final database.
 | least room of a cluster in the window (target 10 ps) | 1 to 3 ps at the staging clusters | 3.1 ps; staging words 4.1 to 6.2 ps |
 | skew, clock check at SS and FF; sign-off | 17.6, 33.2 ps; 47.7 ps | 15.1, 26.5 ps; 45.4 ps |
 | regional gate clock pins at SS | 82.3 ps | 77.5 ps |
-| static IR drop, VDD | 0.86% (6.04 mV) | 0.81% (5.67 mV) |
-| scan: chains, region crossings | 8 of 630 to 631 flops, 350 | 8 of 630 to 631 flops, 3 |
+| static IR drop, VDD; VSS | 0.86% (6.04 mV); 0.81% (5.69 mV) | 0.60% (4.23 mV); 0.81% (5.67 mV) |
+| scan: chains, region crossings | 8 of 630 to 631 flops, 374 | 8 of 630 to 631 flops, 3 |
 | DRC, LVS; router violations, overflow | clean; 0, 0 | clean; 0, 0 |
 | gated share, SLVT share | 94.9%, 0.0% | 94.9%, 0.0% |
 | coverage; mutants caught | 99.3%, 98.0%; 29 of 30, 20 of 20 | the same |
+
+Setup fell by 5.3 ps on release 1.1's worst path (the mapper's valid bit
+into lane 1's credit count), whose capture branch came 5.1 ps earlier; it
+stays above the change's floor of +30 ps. Two targets of the change stay
+missed and are listed under Open items: every cluster 10 ps inside the
+window, and the `rx_data` inputs' median hold within about 5 ps of the
+repair margin.
 
 RTL freeze is declared at commit aeb1ba6, with the outline fixed at a core of
 127.98 um square (474 rows) inside a 132.30 um die, 17,503 um2. Later RTL
@@ -120,38 +106,37 @@ changes need a reason from a report, a review or a failing test. One has
 followed: commit 793fbaf takes the core reset out of the training staging
 register's clock gates, on the failing run `+test=core_reset`.
 
-Figures come from `signoff run --release` on R9's final database (its
-report), or from the project's own scripts named in the row, run by
-`make signoff` on the same database. SRAM timing and power rest on
-typical-only views and the macros' stated figures, so those paths and that
-power are estimates.
+Figures come from `signoff run --release` in run R15 (its report), or from
+the project's own scripts named in the row, run by `make signoff` on the same
+database. SRAM timing and power rest on typical-only views and the macros'
+stated figures, so those paths and that power are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup slack at SS, both modes | >= 0 | +42.2 ps (`func`), +4,793.0 ps (`shift`) | R9, b9584cf |
-| hold slack at FF, both modes | >= 0 | +11.2 ps | R9, b9584cf |
-| placed WNS before the first route | >= -44 ps | 0 (worst path +111.1 ps) | P2, 78da2d0 |
-| insertion delay, every flop and macro clock pin (SS) | 280 to 350 ps | 282.7 to 348.6 ps in `func` and `shift`; `pclk` 290.1 to 335.5 ps (`scripts/clock_regions.tcl`) | R9, b9584cf |
-| skew across regions and macros | 80 ps | 17.6 ps at SS, 33.2 ps at FF (`scripts/clock_regions.tcl`); 47.7 ps in sign-off | R9, b9584cf |
-| regional gate clock pins | within 130 ps | 82.3 ps at SS | R9, b9584cf |
-| flops outside the pass-through behind a clock gate | >= 85% | 94.9% (`scripts/gated_share.py`) | R9, b9584cf |
-| SLVT share of cells | <= 25% | 0.0%, 1 of 44,137 cells (`scripts/slvt_share.py`) | R9, b9584cf |
+| setup slack at SS, both modes | >= 0 | +36.9 ps (`func`), +4,660.0 ps (`shift`) | R15, 7271aeb |
+| hold slack at FF, both modes | >= 0 | +11.8 ps | R15, 7271aeb |
+| placed WNS before the first route | >= -44 ps | 0 (worst path +96.1 ps; +23.6 ps on global-route parasitics) | R15, 7271aeb |
+| insertion delay, every flop and macro clock pin (SS) | 280 to 350 ps | 283.2 to 346.9 ps in `func` and `shift`; `pclk` 288.8 to 335.7 ps (`scripts/clock_regions.tcl`) | R15, 7271aeb |
+| skew across regions and macros | 80 ps | 15.1 ps at SS, 26.5 ps at FF (`scripts/clock_regions.tcl`); 45.4 ps in sign-off | R15, 7271aeb |
+| regional gate clock pins | within 130 ps | 77.5 ps at SS | R15, 7271aeb |
+| flops outside the pass-through behind a clock gate | >= 85% | 94.9% (`scripts/gated_share.py`) | R15, 7271aeb |
+| SLVT share of cells | <= 25% | 0.0%, 0 of 39,301 cells (`scripts/slvt_share.py`) | R15, 7271aeb |
 | utilization at floorplan | 48% | 47.96% | R1, 6f673d3 (outline unchanged since) |
-| static IR drop | 3% per rail | 0.86% (6.04 mV) on VDD, 0.81% on VSS, fed along the block's M7 pins; under chip M8 straps see the Integration Notes, Power | R9, b9584cf |
-| power on the workload | | 45.31 mW, 32.0 mW of it the macros | R9, b9584cf |
-| idle standard-cell power | <= 18% of full load | 15.2%, 4.72 of 31.08 mW at SS; 300G setting 20.01 mW (`scripts/power_activity.py`, `scripts/idle_power.py`) | R9, b9584cf |
-| no control output unknown after reset (four-state) | none | none in 300 cycles (`scripts/xcheck.py`, final netlist) | R9, b9584cf |
-| pass-through structure | two flops per bit | 513 of 513 bits (`scripts/passthrough_structure.py`) | R9, b9584cf |
-| scan shift through every chain | all chains | 8 chains of 630 to 631 flops (`scripts/scan_shift_sim.py`) | R9, b9584cf |
-| hand-off views agree | | LEF, netlist, 2 Liberty models and 2 constraint sets agree, supply pins on M7 clear of obstructions; the check fails on 6 bad copies (`scripts/check_views.py`); the committed views in `release/` equal the rebuilt ones (sign-off) | R9, b9584cf |
-| DRC, LVS | clean | clean; DRC on 40 of 196 windows, 15,481 markers in 13 rules that stock blocks break | R9, b9584cf |
-| router violations, overflow | 0 | 0, 0 | R9, b9584cf |
-| coverage on the RTL | 90% of lines and branches | 99.3%, 98.0% | R9, b9584cf |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | R9, b9584cf |
-| payload per superframe (T = 64, P = 32) | 3,906 | 3,906 (`+test=workload`) | R9, b9584cf |
-| pass-through | 2 cycles | 2 (`+test=workload`) | R9, b9584cf |
-| mapper latency | <= 10 cycles | 10 (`+test=workload`) | R9, b9584cf |
-| placed instances | about 48,000 planned | 48,147 with taps (44,137 cells) | R9, b9584cf |
+| static IR drop | 3% per rail | 0.60% (4.23 mV) on VDD, 0.81% (5.67 mV) on VSS, fed along the block's M7 pins; under chip M8 straps see the Integration Notes, Power | R15, 7271aeb |
+| power on the workload | | 43.12 mW, 32.0 mW of it the macros | R15, 7271aeb |
+| idle standard-cell power | <= 18% of full load | 15.6%, 4.46 of 28.57 mW at SS; 300G setting 18.19 mW (`scripts/power_activity.py`, `scripts/idle_power.py`) | R15, 7271aeb |
+| no control output unknown after reset (four-state) | none | none in 300 cycles (`scripts/xcheck.py`, final netlist) | R15, 7271aeb |
+| pass-through structure | two flops per bit | 513 of 513 bits (`scripts/passthrough_structure.py`) | R15, 7271aeb |
+| scan shift through every chain | all chains | 8 chains of 630 to 631 flops (`scripts/scan_shift_sim.py`) | R15, 7271aeb |
+| hand-off views agree | | LEF, netlist, 2 Liberty models and 2 constraint sets agree, supply pins on M7 clear of obstructions; the check fails on 6 bad copies (`scripts/check_views.py`); the committed views in `release/` equal the rebuilt ones (sign-off) | R15, 7271aeb |
+| DRC, LVS | clean | clean; DRC on 40 of 196 windows, 14,244 markers in 13 rules that stock blocks break | R15, 7271aeb |
+| router violations, overflow | 0 | 0, 0 | R15, 7271aeb |
+| coverage on the RTL | 90% of lines and branches | 99.3%, 98.0% | R15, 7271aeb |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | R15, 7271aeb |
+| payload per superframe (T = 64, P = 32) | 3,906 | 3,906 (`+test=workload`) | R15, 7271aeb |
+| pass-through | 2 cycles | 2 (`+test=workload`) | R15, 7271aeb |
+| mapper latency | <= 10 cycles | 10 (`+test=workload`) | R15, 7271aeb |
+| placed instances | about 48,000 planned | 43,311 with taps (39,301 cells); the plan was an estimate, and the count is neither padded nor cut | R15, 7271aeb |
 
 The SDC sets no `set_max_transition -clock_path`, so the project has no own
 check of clock pin slew; sign-off's electrical check covers the slew limits.
@@ -175,28 +160,21 @@ repairs slew and setup on the routed database before it mends hold (`runs/r2_eco
   holds a write across the end of a core reset (released with, before and
   after the APB reset) and checks the outcome that the interface gives; it
   passes on the design and on the mutant alike.
-- Release 1.2 is not signed off. Its dev run R13 passes every sign-off
-  check but `rebuilt` and `record` (which compare with the views and figures
-  that were then committed, release 1.1's) and every own check; its views and
-  figures are now committed, and the release run from a clean checkout has
-  not been made. R13 ran from R12's build folder at the global route stage,
-  so its synthesis to tree stages ran from commit 594cc0f (unchanged since
-  for those stages); the release run rebuilds all of them.
-- No cell cluster ends 10 ps inside the insertion window at SS: in R13 the
-  least room is 3.1 ps, the staging words keep 4.1 to 6.2 ps, and 7 of 93
+- No cell cluster ends 10 ps inside the insertion window at SS: in release 1.2
+  (R15) the least room is 3.1 ps, the staging words keep 4.1 to 6.2 ps, and 7 of 93
   branches in `func` keep 10 ps. With the 5% derates a compact branch at
   about 315 ps is about 48 ps wide, so a centred branch keeps at most 11 ps
   at either end, and the clock ECO centres only the branches within 3 ps of
   an end. Three changes were made toward it: the staging flops beside the
   table, the span limit at any size, and 125 sinks a branch.
-- The hold repair still ends above its margin at the `rx_data` inputs: in R13
-  they keep 31.3 ps of hold at FF at the median and `map_data` 20.5 ps,
+- The hold repair still ends above its margin at the `rx_data` inputs: in release
+  1.2 (R15) they keep 31.3 ps of hold at FF at the median and `map_data` 20.5 ps,
   against the 15 ps margin and the target of about 20 ps (R9: 36.5 and
   25.7).
 - The hold ECO mends a shift endpoint with two BUFx2 whatever its slack: in
   R12, whose late branch left `u_control.access_data` at -25.8 ps in `shift`
-  before the ECO, two were not enough (-3.4 ps at sign-off). In R13 the worst
-  was -2.6 ps before the ECO.
+  before the ECO, two were not enough (-3.4 ps at sign-off). In R13 and R15 the
+  worst was -2.6 ps before the ECO.
 - The clock ECO never takes out a chain's first cell, so a branch that comes
   late by more than its chain's tail can give cannot be centred (R12).
 - The clock latency ECO centres branches without looking at data slack; it
@@ -207,11 +185,14 @@ repairs slew and setup on the routed database before it mends hold (`runs/r2_eco
   its M8 straps cross, which the Integration Notes give by pitch. The chip's
   bumps are not known here, and no chip-level grid has been built on the
   abstract. In release 1.1 lane 0's regfiles have one M5 strap of each net
-  and the worst drop; the flow now gives them two (R13: 0.81% on VDD).
+  and the worst drop; release 1.2 gives them two (R15: 0.60%, 4.23 mV, on
+  VDD, against 0.86% in release 1.1).
 - sign-off's DRC runs on 40 of the die's 196 windows (its default draw).
 - Read by OpenSTA in `shift`, the flops behind clock gates are untimed,
   since OpenSTA passes no rising edge through a gate whose SE is held at 1;
-  `signoff run` times them. Skew between the two clock pins in `shift` is
+  `signoff run` times them. So `make worst-paths` lists in `shift` only
+  the endpoints outside the gates; sign-off's own reports list them all.
+  Skew between the two clock pins in `shift` is
   not analysed.
 - Runs repeat at a fixed thread count; the clock ECO's result at another
   thread count was not compared.
