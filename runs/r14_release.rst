@@ -28,7 +28,10 @@ records, all BGNLIB and BGNSTR, by a record-by-record comparison), and the
 SPEF files only in their ``*DATE`` line. Of sign-off's 94 figures, every
 one equals R13's but the RTL simulation's run time, so the recorded ones
 equal ``runs/signoff.csv``; the own checks' reports, ``make hold-classes``
-and ``make worst-paths`` give R13's reports unchanged. R13's own record is in ``runs/r12_release_candidate.rst``.
+and ``make worst-paths`` give R13's reports unchanged. A ``signoff run --record`` on
+R15's final database (a run of its own, since ``--release`` and
+``--record`` are refused together; SIGNOFF PASS, 29 passed) wrote
+``runs/signoff.csv`` byte for byte as committed. R13's own record is in ``runs/r12_release_candidate.rst``.
 
 The tool's summary lines (R15)::
 
