@@ -190,9 +190,9 @@ All configuration and status registers are in the ``core_clk`` domain
 (``pif_control``). The ``pclk`` side (``pif_apb_slave``) only turns each APB4
 access into a four-phase handshake. A level request is synchronized into
 ``core_clk``, a level acknowledge back into ``pclk``, and address, data,
-strobes and read data are held stable while either is high, so they cross as
-qualified buses. Three bits go through ``pif_sync`` synchronizers: the request,
-the acknowledge, and a core-in-reset level.
+strobes, read data and error cross as qualified buses. Three bits go through
+``pif_sync`` synchronizers: the request, the acknowledge, and a core-in-reset
+level.
 
 These rules keep each reset alone clean:
 
@@ -206,6 +206,14 @@ These rules keep each reset alone clean:
   seen the request low.
 * A table access that the core has accepted but not yet performed is dropped
   if the request falls first.
+* The slave loads address, data and strobes only at an edge that starts an
+  access or is in APB reset. The core copies them within three core cycles of
+  the request rising, before the next ``pclk`` edge, so an APB reset cannot
+  change them under the copy.
+* The core's response register has no reset, and only an answer to an
+  accepted request loads it. A core reset clears the acknowledge, but the
+  slave may already have seen it and capture read data and error one ``pclk``
+  edge later, so they must stay as they were.
 
 Pass-through
 ------------

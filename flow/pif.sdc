@@ -130,15 +130,15 @@ if {$pif_mode eq "func"} {
 
     set held_request [get_cells {u_apb_slave.request_*}]
     set request_copy [get_cells {u_control.access_address* u_control.access_write* u_control.access_data* u_control.access_strobe*}]
-    # Address, data and strobes are held from before the request rises until the acknowledge is
-    # seen, and the core copies them only on its synchronized request.
+    # Address, data and strobes change only at a pclk edge that starts an access or is in APB reset,
+    # and the core copies them within three core cycles of the request rising, before the next edge.
     set_max_delay $core_period -ignore_clock_latency -from $held_request -to $request_copy
     set_false_path -hold -from $held_request -to $request_copy
 
     set held_response [get_cells {u_control.response_*}]
     set response_capture [get_cells {u_apb_slave.apb_prdata* u_apb_slave.apb_pslverr*}]
-    # Read data and error are held while the acknowledge is high, and pclk captures them only on
-    # the synchronized acknowledge.
+    # Read data and error change only when the core answers an accepted request, never at a core
+    # reset, and pclk captures them only on the synchronized acknowledge.
     set_max_delay $core_period -ignore_clock_latency -from $held_response -to $response_capture
     set_false_path -hold -from $held_response -to $response_capture
 

@@ -269,21 +269,18 @@ module pif_control
     end
   end
 
+  // The response has no reset, and only a response opens its gate. The pclk side may capture it
+  // after an acknowledge that a core reset has since cleared, so it must stay as it was.
   pif_clock_gate u_response_gate (
     .clk       (clk),
-    .enable    (respond | rst),
+    .enable    (respond),
     .scan_en   (scan_en),
     .gated_clk (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (rst) begin
-      response_rdata <= 32'd0;
-      response_error <= 1'b0;
-    end else begin
-      response_rdata <= respond_rdata;
-      response_error <= respond_error;
-    end
+    response_rdata <= respond_rdata;
+    response_error <= respond_error;
   end
 
   // configuration registers

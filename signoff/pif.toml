@@ -97,13 +97,13 @@ reason = "request and acknowledge levels of the APB handshake, and the core-in-r
 scheme = "qualified"
 from = ["u_apb_slave.request_address", "u_apb_slave.request_write", "u_apb_slave.request_wdata", "u_apb_slave.request_strobe"]
 gated_by = ["u_control.u_request_sync.data_out"]
-reason = "held from before the request rises until the acknowledge is seen, and copied by the core on its synchronized request"
+reason = "loaded only at a pclk edge that starts an access or is in APB reset, and copied by the core within three core cycles of the request rising"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.response_rdata", "u_control.response_error"]
 gated_by = ["u_apb_slave.u_acknowledge_sync.data_out", "u_apb_slave.u_core_reset_sync.data_out"]
-reason = "held while the acknowledge is high, and captured on pclk once the synchronized acknowledge or core reset is seen"
+reason = "loaded only when the core answers an accepted request and never reset, so it holds through a core reset that clears the acknowledge; captured on pclk once the synchronized acknowledge or core reset is seen"
 
 [[crossing]]
 scheme = "reset"
