@@ -183,20 +183,45 @@ SIGNOFF_FLAGS ?=
 signoff-tool:
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/pif
 
-own-checks: own-clock-regions own-gated-share own-slvt-share own-idle-power \
+own-checks: own-clock-regions own-probe-clock-regions own-gated-share own-slvt-share own-idle-power \
 	own-xcheck own-passthrough own-scan-shift own-probe-shares own-views
 
+# Each mode and corner writes its own report, with no pipe after the loop, so a
+# miss sets the recipe's status. A run that prints no PASS line fails as well.
 own-clock-regions: $(FINAL).odb
 	mkdir -p $(OWN)
 	status=0; \
 	for mode in func shift; do \
 		for corner in slow fast; do \
+			report=$(OWN)/clock_regions.$$mode.$$corner; \
 			CLOCK_DB=$(FINAL).odb CLOCK_SPEF=$(FINAL).spef PIF_MODE=$$mode CLOCK_CORNER=$$corner \
 				$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_regions.tcl \
-				| grep -v '^\[' || status=1; \
+				> $$report || status=1; \
+			grep -q "^clock_regions: PASS $$mode $$corner$$" $$report || status=1; \
+			grep -v '^\[' $$report || true; \
+			rm -f $$report; \
 		done; \
-	done | tee $(OWN)/clock_regions.txt; \
+	done > $(OWN)/clock_regions.txt; \
+	cat $(OWN)/clock_regions.txt; \
 	exit $$status
+
+# The clock region check must fail on a copy of the final database whose clock
+# root is a hold buffer.
+PROBE_CLOCK = $(OWN)/probe_clock_regions
+
+own-probe-clock-regions: $(FINAL).odb
+	mkdir -p $(PROBE_CLOCK)
+	$(OPENROAD) -python -exit tests/clock_regions/weak_root.py $(FINAL).odb $(PROBE_CLOCK)/weak_root.odb
+	ln -sfn $(abspath $(FINAL).spef) $(PROBE_CLOCK)/weak_root.spef
+	if $(MAKE) --no-print-directory own-clock-regions FINAL=$(PROBE_CLOCK)/weak_root OWN=$(PROBE_CLOCK) \
+		> $(PROBE_CLOCK)/make.txt 2>&1; then \
+		echo "probe_clock_regions: FAIL own-clock-regions passed the weak root copy"; exit 1; \
+	fi
+	if ! grep -E "^clock_regions: FAIL (func|shift) slow .* over 350" $(PROBE_CLOCK)/clock_regions.txt; then \
+		echo "probe_clock_regions: FAIL own-clock-regions failed the weak root copy without an insertion miss"; \
+		tail -20 $(PROBE_CLOCK)/make.txt; exit 1; \
+	fi
+	echo "probe_clock_regions: PASS own-clock-regions fails the weak root copy"
 
 own-gated-share: $(FINAL).odb
 	mkdir -p $(OWN)
