@@ -314,6 +314,97 @@ proc tail_masters {name} {
   return [lmap inst [lrange [dict get $::chains $name] 1 end] {[$inst getMaster] getName}]
 }
 
+# Far sinks
+# A branch wider than the window less the room at both ends cannot be centred.
+# In such a branch, the sinks that lie more than 40 um from the tree buffer
+# driving them move to a BUFx4 of their own beside them, fed from that
+# buffer's input. In run R16 one leaf buffer of a copy gate branch drove five
+# flops 20 um away and one 52 um away, its wire was routed 140 um long, and
+# the branch came 71 ps wide with 93 ps of slew at the five flops.
+set width_max [expr {$insertion_max - $insertion_min - 2 * $room}]
+set far_limit 40.0
+set far_buffers {}
+set dbu [$block getDbUnitsPerMicron]
+
+proc width {name} {
+  lassign [branch_window $name] early late
+  return [expr {$late - $early}]
+}
+
+proc tree_buffers {name} {
+  set nets {}
+  foreach iterm [$::branch_roots($name) getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set result {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [string match clkbuf_* [$inst getName]]} {
+        lappend result $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $result
+}
+
+proc centre_xy {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc split_far_sinks {name} {
+  set made 0
+  foreach buffer [tree_buffers $name] {
+    lassign [centre_xy $buffer] x y
+    set output [[$buffer findITerm Y] getNet]
+    set far {}
+    foreach iterm [$output getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || [string match *BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [centre_xy $inst] sink_x sink_y
+      if {abs($sink_x - $x) + abs($sink_y - $y) > $::far_limit} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set far_x 0.0
+    set far_y 0.0
+    foreach iterm $far {
+      lassign [centre_xy [$iterm getInst]] sink_x sink_y
+      set far_x [expr {$far_x + $sink_x / [llength $far]}]
+      set far_y [expr {$far_y + $sink_y / [llength $far]}]
+    }
+    set cell_name clkbuf_far_${::output}_[llength $::far_buffers]
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $cell_name]
+    if {$inst eq "NULL"} {
+      error "could not make $cell_name"
+    }
+    $inst setLocation [expr {round($far_x * $::dbu)}] [expr {round($far_y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block ${cell_name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect [[$buffer findITerm A] getNet]
+    [$inst findITerm Y] connect $net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend ::far_buffers [list $name [$buffer getName] $cell_name [llength $far]]
+    incr made
+  }
+  return $made
+}
+
 proc centre {name} {
   set off [offset $name]
   for {set step 1} {abs($off) >= $::tolerance && $step <= 12} {incr step} {
@@ -375,6 +466,11 @@ proc centre {name} {
 # clock arrival, and the data paths timed against it, stays as routed.
 set added 0
 dict for {name chain} $chains {
+  if {[width $name] > $width_max} {
+    set wide [width $name]
+    set made [split_far_sinks $name]
+    puts [format "%s: %.1f ps wide, %d far sink buffers, %.1f ps wide after" $name $wide $made [width $name]]
+  }
   set off [offset $name]
   if {[margin $name] >= $room} {
     continue
@@ -402,7 +498,7 @@ dict for {name chain} $chains {
   }
 }
 global_connect
-puts "branches changed: [dict size $changes], delay cells made: $added"
+puts "branches changed: [dict size $changes], delay cells made: $added, far sink buffers made: [llength $far_buffers]"
 
 set report [open $report_file a]
 puts $report "\nchain changes (cells after the first)"
@@ -412,12 +508,17 @@ dict for {name change} $changes {
     [join [lmap master $current {regsub {_ASAP7_75t_L} $master {}}] ,] \
     [join [lmap master $masters {regsub {_ASAP7_75t_L} $master {}}] ,]]
 }
+puts $report "\nfar sink buffers"
+foreach far $far_buffers {
+  lassign $far name buffer cell count
+  puts $report [format "%-52s %s: %d sinks from %s" $name $cell $count $buffer]
+}
 close $report
 
 # Legal places for new cells only, two sites clear of their neighbours as in
 # the hold ECO. Resized cells keep theirs, since no size wider than the
 # routed one is tried.
-set new_cells [get_cells -quiet clock_delay_${output}_*]
+set new_cells [get_cells -quiet [list clock_delay_${output}_* clkbuf_far_${output}_*]]
 if {[llength $new_cells]} {
   set_placement_padding -instances $new_cells -left 2 -right 2
 }
@@ -428,13 +529,13 @@ unlock $placed
 set rerouted [drop_changed_wires $before]
 global_route -end_incremental
 global_connect
-if {[dict size $changes]} {
+if {[dict size $changes] || [llength $far_buffers]} {
   route_eco $output $rerouted
 }
 save_stage $output
 
 # Extracted timing after the ECO
-if {[dict size $changes]} {
+if {[dict size $changes] || [llength $far_buffers]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/$output.spef
