@@ -334,11 +334,13 @@ TRAIN_BASE = 0) the sequence is:
 
 The 300G setting enables one lane only (CTRL = 0x0000_0001 for lane 0 or
 0x0000_0002 for lane 1). The other lane's gate stays closed, its half of
-``psh_data`` carries zeros and its ``psh_active`` bit stays low. Going from
+``psh_data`` carries zeros and its ``psh_active`` bit stays low, so the pulse
+shaper sends nothing on it (Interface, section Slot contents). Going from
 600G to 300G in traffic is one write of CTRL with the lane's bit cleared. The
 lane stops at the next boundary, ``map_active`` falls four cycles before it,
 and the other lane carries on untouched. To change T or P later, software
-writes the pending registers and commits again, as in step 5. Table entries
+writes the pending registers and commits again with the LANE_EN bits kept
+(CTRL = 0x0000_0103 at 600G). Table entries
 may also be rewritten in traffic, with the outcome given in the Interface,
 section Table access.
 

@@ -196,6 +196,8 @@ The scan ports sit on the south edge outside the span of ``psh_data``. In scan
 shift (``scan_en`` high) one 100 MHz test clock (``test_clk``) drives both
 ``core_clk`` and ``pclk``, both resets are held high, every clock gate is open
 and no SRAM is written. The functional outputs are not specified in shift.
+A table write left in the flops when shift ends may be performed after it, so
+the tables are reloaded after a scan test.
 
 Port timing
 ~~~~~~~~~~~
@@ -333,7 +335,8 @@ none gets PRBS fill, and the next payload position starts again from the same
 next symbol, so no symbol is skipped or repeated.
 
 A lane that does not carry the superframe drives zeros on its 256 bits of
-``psh_data`` and holds its ``psh_active`` bit low.
+``psh_data`` and holds its ``psh_active`` bit low. These zeros are not symbols,
+and the pulse shaper does not send a lane while its ``psh_active`` bit is low.
 
 PRBS fill
 ~~~~~~~~~
@@ -454,7 +457,8 @@ were, sets STATUS.DROP[l] and adds one to DROP_COUNT[l]. This covers a beat
 without a credit, a beat while the lane is inactive, and a beat in the cycles
 between a lane's enable write and its S1. Drops are counted with the lane's
 clock gate closed. Beats while the core is in reset are neither accepted nor
-counted. A drop shows in the status registers within four core cycles.
+counted. A read whose setup phase begins four core cycles or more after a
+dropped beat counts it.
 
 The buffer holds 64 rows and INIT_CREDITS is at most 64, so a mapper that keeps
 the contract never fills it, and a beat beyond its credits is dropped before it
@@ -479,7 +483,7 @@ whose 16 slots are all training::
 
     latency = o - a - (number of training-only cycles x with a < x < o)
 
-In steady traffic (from the second superframe after S1, with the mapper
+In steady traffic (from the superframe that starts at S1 + 256, with the mapper
 answering credits in 0 to 2 cycles and always holding data) the worst latency
 over all payload symbols is at most 10 cycles at the default configuration.
 
@@ -588,8 +592,8 @@ the training staging register.
      - RW1C
      - 0
      - [1:0] DROP, sticky, one bit per lane. Writing 1 clears the bit and its
-       DROP_COUNT. [9:8] LANE_ACTIVE (RO), lanes carrying the current
-       superframe.
+       DROP_COUNT. [9:8] LANE_ACTIVE (RO), ``psh_active`` in the cycle in
+       which the core answers the read.
    * - 0x024
      - DROP_COUNT0
      - RO
@@ -692,17 +696,18 @@ returned, so back-to-back accesses are allowed and are served in order.
 Resets
 ------
 
-Each reset pin is asserted asynchronously and released through a
-synchronizer. Inside the block a reset takes effect at the second or third
-edge of its own clock after the pin falls, and ends at the fourth or fifth
-edge after the pin rises (the later one when the pin changes close to an
-edge). Outputs follow one edge after that.
+Each reset pin is asserted asynchronously and released through a synchronizer.
+Inside the block a reset takes effect at the second or third edge of its own
+clock after the pin falls, and ends at the fourth or fifth edge after the pin
+rises (the later one when the pin changes close to an edge). Inputs are
+sampled, and outputs follow, from one edge after that.
 
 Each reset must be held low for at least 40 ns, which is 4 ``pclk`` cycles or
-45 ``core_clk`` cycles. Both clocks must run during a reset. The two resets
-may be asserted and released in any order and at any time relative to each
-other. The minimum covers the synchronizers, two clock edges at every flop
-behind a clock gate, and the return of the APB handshake across the clocks.
+45 ``core_clk`` cycles. Both clocks must run during a reset. ``pclk`` may stop
+between accesses. The two resets may be asserted and released in any order and
+at any time relative to each other. The minimum covers the synchronizers, two
+clock edges at every flop behind a clock gate, and the return of the APB
+handshake across the clocks.
 
 Core reset
 ~~~~~~~~~~
@@ -778,27 +783,32 @@ core, the lanes, the registers and the tables carry on unchanged. From the
 fourth ``pclk`` edge after the pin falls at the latest, until the reset ends,
 ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0. An access in flight
 when ``presetn`` falls is abandoned, although it may still end in the first
-three ``pclk`` edges. A table write still waiting for its edge is performed if
-its request had already reached the core when the reset took the ``pclk``
-side down, and dropped otherwise, so software must not rely on either. In both
-cases the row or entry is written whole or not at all.
+three ``pclk`` edges. An access set up in the first three ``pclk`` edges after
+``presetn`` falls is treated as one in flight when it falls. A register write
+in flight when ``presetn`` falls may or may not be performed. A table write
+still waiting for its edge is performed if its request had already reached the
+core when the reset took the ``pclk`` side down, and dropped otherwise, so
+software must not rely on either. In both cases the row or entry is written
+whole or not at all.
 
 An access that starts in the first cycle after ``presetn`` rises waits, with
 ``apb_pready`` low, until the slave is out of reset and the previous handshake
-has cleared, and is then served normally.
+has cleared, and is then served within the limits of APB timing, counted from
+the slave's first edge out of reset.
 
 Both resets
 ~~~~~~~~~~~
 
 With both resets low, all of the above applies together, from any start state.
-The tables keep their contents. When both pins rise in the same cycle, an
-access in the first ``pclk`` cycle after waits for the APB slave and is then
-served normally, because the core leaves reset first. When ``core_rst_n``
-rises later, the rules of Core reset apply. An access whose setup phase falls
-while both resets are low is taken at the slave's first edge out of APB reset
-and follows the same rules, so it is served when ``core_rst_n`` rises no later
-than ``presetn`` and refused without being performed when ``core_rst_n`` is
-still low at that edge.
+The tables keep their contents, apart from a table write that the start state
+holds, which is done whole or not at all. When both pins rise in the same
+cycle, an access in the first ``pclk`` cycle after waits for the APB slave and
+is then served normally, because the core leaves reset first. When
+``core_rst_n`` rises later, the rules of Core reset apply. An access whose
+setup phase falls while both resets are in effect is taken at the slave's first
+edge out of APB reset and follows the same rules, so it is served when
+``core_rst_n`` rises no later than ``presetn`` and refused without being
+performed when ``core_rst_n`` is still low at that edge.
 
 Where requests meet
 -------------------
@@ -847,8 +857,8 @@ Where requests meet
    * - Drop in the cycle that a STATUS write clears the lane's DROP
      - The drop is kept: DROP stays set and DROP_COUNT reads 1.
    * - Write to a pending register in the cycle of the commit's copy
-     - Either value may be copied. The other one is copied at the next
-       commit.
+     - Either value may be copied, and the next commit copies the written
+       value.
    * - Buffer full
      - Cannot happen with a mapper that keeps the contract. Extra beats are
        dropped and counted.
