@@ -12,13 +12,13 @@ These notes collect what the chip needs to place, clock, supply, program and
 test the block. What is seen at the ports and registers is specified in the
 Imandra-PIF Interface, and how the block works in the Imandra-PIF
 Specification. We point to their sections rather than repeat them. The
-notes describe release 1.2 (commit 7271aeb). Its figures come from its
-release run R15, one ``make signoff`` from a clean checkout with
-``signoff run --release``, which gave SIGNOFF PASS with every own check
-passing, and which rebuilt the final database of the last dev run, R13,
-byte for byte; where a figure names R13, R15 gives the same. Release 1.1
-(run R9, commit b9584cf) is the previous release, and these notes as they
-stood at that commit go with it.
+notes describe the current design, whose figures come from dev run R17 at
+commit 075a462. It is not signed off: sign-off ends OPEN on two gate-level
+runs of the bench, and the clock region check finds one branch at 350.0 ps
+(see Open items). Release 1.2 (commit 7271aeb, run R15) is the last signed-off
+release, and these notes as they stood at that commit go with it; it lacks
+the mend of a read in flight at a core reset (Interface, section Core
+reset).
 
 Core clock
 ----------
@@ -29,9 +29,9 @@ Core clock
 at SS and 3.0 fF at FF. The chip tree should treat the pin like the clock pin
 of a large macro with a known insertion delay. The Liberty models carry that
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising
-edge, 288.8 and 319.3 ps at SS, 168.9 and 201.9 ps at FF, run R15), and
-sign-off puts the mean clock arrival at the registers at 315.0 ps at SS and
-193.0 ps at FF.
+edge, 288.8 and 322.3 ps at SS, 168.0 and 211.7 ps at FF, run R17), and
+sign-off puts the mean clock arrival at the registers at 315.6 ps at SS and
+194.4 ps at FF.
 
 Every port budget is taken from that mean arrival at the port registers (see
 Port budgets). The chip must therefore balance the block's registers, not its
@@ -44,8 +44,8 @@ derived.
 Trunk as built
 ~~~~~~~~~~~~~~
 
-The plan is in the Imandra-PIF Specification, section Clocks. In runs R13
-and R15 the tree stage built it as follows, with every clock buffer and gate in LVT.
+The plan is in the Imandra-PIF Specification, section Clocks. In run R17
+the tree stage built it as follows, with every clock buffer and gate in LVT.
 
 .. list-table::
    :header-rows: 1
@@ -61,18 +61,18 @@ and R15 the tree stage built it as follows, with every clock buffer and gate in 
      - 66.9, 91.9
      - The three regional gates and the ungated tap
    * - ``u_lane0_gate``, ``u_lane1_gate``
-     - 33.8, 59.8 and 97.3, 58.7
+     - 33.8, 57.4 and 98.0, 56.3
      - A lane buffer beside each gate, which feeds the lane's inner
        branches, its crossing buffer and one ``BUFx24`` for each of its four
        regfiles
    * - ``clock_lane0_crossing``, ``clock_lane1_crossing``
-     - 11.1, 65.7 and 121.2, 66.3
+     - 11.1, 66.0 and 121.2, 66.3
      - The outer branches of the lane
    * - ``u_table_gate``
      - 51.7, 87.6
      - ``clock_tables``, which feeds one ``BUFx24`` for each table macro
    * - ``clock_tap_ungated``
-     - 65.3, 109.5
+     - 60.8, 91.9
      - The pass-through strips, the other ungated flops in a north and a
        south group, and the fine clock gates through ``clock_ungated_gates``
 
@@ -89,8 +89,10 @@ root more than 60 um from its tap gets a repeater half way. The tree builder
 makes the subtree under each branch root, and chains of ``BUFx4``, ``BUFx5``
 and ``BUFx3`` cells centre each branch on the tree stage's M5 wire estimate.
 After detailed routing the clock latency ECO re-centres every branch with
-less than 3 ps of room on the extracted wires. The final database of runs
-R13 and R15 holds 361 such delay cells.
+less than 3 ps of room on the extracted wires. In a branch too wide to
+centre it first gives each sink more than 40 um from its tree buffer a
+``BUFx4`` of its own (``clkbuf_far_*``). The final database of run R17 holds
+347 delay cells and one such buffer.
 
 .. figure:: pif_layout.png
 
@@ -111,8 +113,10 @@ NAME --out doc/clock_table.inc``.
 
 .. include:: clock_table.inc
 
-In run R15 the skew, the gate pins and the insertion window meet their
-targets in ``func`` and ``shift`` at both corners. Clock nets are routed on M5
+In run R17 the skew and the gate pins meet their targets in ``func`` and
+``shift`` at both corners. The insertion window does not: branch
+``clock_ungated_west_5`` ends at 350.0 ps at SS, over the limit by less than
+0.1 ps. Clock nets are routed on M5
 to M7.
 
 pclk and test_clk
@@ -121,8 +125,8 @@ pclk and test_clk
 ``pclk`` enters on M6 at y = 130.19 um on the east edge. Its root buffer sits
 beside the pin and a tap at the centroid of its 93 sinks feeds one branch for
 the flops and one for the two fine gates. The tree is built to the same
-window as ``core_clk``, and sign-off puts its mean arrival at 312.7 ps at SS
-and 183.5 ps at FF (run R15). In ``func`` the two clocks are asynchronous,
+window as ``core_clk``, and sign-off puts its mean arrival at 317.1 ps at SS
+and 187.7 ps at FF (run R17). In ``func`` the two clocks are asynchronous,
 and every path between them is bounded in the constraints with its reason,
 so the chip needs no phase relation between them.
 
@@ -353,7 +357,7 @@ a ``BUFx4`` port buffer (``port_buffer_scan_out_n_out``). Since release 1.2
 the chains are stitched by clock region: each region of ``core_clk`` (lane 0,
 the ungated region, lane 1) runs in a serpentine of its own, and the chains
 cross a region boundary three times in all (374 times in release 1.1, which
-stitched by location). From the stitching report of the release build:
+stitched by location). From the stitching report of run R17:
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +408,7 @@ To shift, the tester holds ``scan_en`` high and both resets high, and drives
 gate through its test enable and holds every SRAM write and chip enable off.
 Each lockup latch is a ``DLLx1`` clocked by the tree of the flop before it.
 The project's scan shift simulation passes a pattern through every chain of
-the final netlist of run R15 (1,326 shift cycles). Only ``func`` and
+the final netlist of run R17 (1,326 shift cycles). Only ``func`` and
 ``shift`` are constrained, so capture clocking is left to the chip's test
 plan.
 
@@ -424,7 +428,7 @@ each cleared by 0.072 um, so the chip's grid lands on them with V7 from M8.
 
 Sign-off computes the static drop with ideal supplies along the whole length
 of the 12 M7 pins of each net, at the power of the workload run, and finds
-4.23 mV on VDD and 5.67 mV on VSS in run R15, which are 0.60% and 0.81%
+5.96 mV on VDD and 4.47 mV on VSS in run R17, which are 0.85% and 0.64%
 of the 0.7 V supply that it works at, against the specification's 3% per
 rail. A chip grid feeds the pins only where its M8 straps cross them, so its pitch counts. The
 table gives the drop of the block alone with horizontal M8 straps of 0.5 um
@@ -475,32 +479,30 @@ database (run R6, one M5 strap of each net over lane 0's regfiles) read
    * - Workload
      - Measured by
      - Corner
-     - Power (run R15)
+     - Power (run R17)
    * - Testbench workload run, both lanes at full rate
      - Sign-off's power check
      - TT
-     - 43.12 mW, of which macros 32.0 mW, standard cells 11.11 mW (clock
-       3.52, sequential 3.22, combinational 4.38)
+     - 43.36 mW, of which macros 32.0 mW, standard cells 11.35 mW (clock
+       3.51, sequential 3.22, combinational 4.62)
    * - Full load, both lanes and random pass-through data every cycle
      - ``scripts/idle_power.py``
      - SS
-     - 28.57 mW of standard cells
+     - 28.59 mW of standard cells
    * - 300G setting, lane 1 disabled, lane 0 at full rate, pass-through active
      - ``scripts/idle_power.py``
      - SS
-     - 18.19 mW of standard cells (63.7% of full load)
+     - 18.24 mW of standard cells (63.8% of full load)
    * - Idle, both lanes off and the pass-through idle
      - ``scripts/idle_power.py``
      - SS
-     - 4.46 mW of standard cells (15.6% of full load)
+     - 4.45 mW of standard cells (15.6% of full load)
 
 The macro power rests on the budgeted figures in the specification's limits
 and on the macros' typical-only views, so it is an estimate, and so is the
 drop that it feeds. With the macros' views added at their own typical corner,
 ``scripts/idle_power.py`` reports 46.8 mW in the 300G setting and 81.4 mW at
-full load (run R15), which mixes corners and is only a rough guide. Release
-1.1 (run R9) drew 45.31 mW on the workload, and 31.08, 20.01 and 4.72 mW of
-standard cells at full load, in the 300G setting and idle.
+full load (run R17), which mixes corners and is only a rough guide.
 
 Views
 -----
@@ -509,9 +511,9 @@ Views
 final database, and ``make gds`` the layout. The abstract, the netlist, both
 timing models and both constraint sets of the release are committed in
 ``release/``, and ``signoff run`` requires the ones that it builds to equal
-them. The folder holds release 1.2's views, written by run
-R13 and built again byte for byte by its release run R15; release 1.1's are
-in it at commit b9584cf. The GDS and the SPEF files
+them. The folder holds the views of run R17, which is not a release;
+release 1.2's are in it at commit 7271aeb and release 1.1's at commit
+b9584cf. The GDS and the SPEF files
 stay build outputs; their sizes and checksums are in the run's record.
 
 .. list-table::
@@ -557,9 +559,11 @@ Open items
 * Sign-off feeds the M7 pins along their whole length. The drop under a real
   chip grid depends on its M8 pitch (see Power), and the chip's bumps are not
   known here. No chip-level grid has been built on the abstract.
-* In release 1.1 lane 0's regfiles have one M5 strap of each net, against
-  two at lane 1, and the block's worst drop (design review G2). Release
-  1.2 gives every regfile and the pilot table two (VDD 0.60% in run R15,
-  against 0.86% in release 1.1).
+* The current design is not signed off. Sign-off ends OPEN: the bench's
+  ``+test=core_reset`` fails at gate level from seed 1 and from all ones, on
+  a wait bound that counts cycles held in APB reset (``signoff/pending``).
+  The clock region check finds ``clock_ungated_west_5`` at 350.0 ps at SS.
+  No ``make signoff`` of the current design has been run from a clean
+  checkout.
 * Skew between the two clock pins in ``shift``, and capture clocking, are not
   analysed.

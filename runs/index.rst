@@ -208,3 +208,33 @@ Hold is at FF once the tree is built. Area is standard cells and macros.
      - 0 (router and sign-off)
      - 8,920
      - 43,311
+   * - :doc:`r16_core_reset` (R16)
+     - dd535b2, clean worktree, empty build and HOME
+     - GDS, views, ``signoff run --release`` (FAIL: clocks, gatesim, rebuilt) and every own check (clock check FAIL)
+     - +35.9 (sign-off)
+     - 0
+     - +3.1 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 8,933
+     - 43,291
+   * - :doc:`r16_core_reset` (R17)
+     - 075a462, R16's folder from the clock ECO
+     - GDS, views, ``signoff run --record`` (OPEN: gatesim, listed) and every own check (clock check FAIL, 350.0 ps)
+     - +35.9 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 8,933
+     - 43,291
+   * - :doc:`r16_core_reset` (R18)
+     - 535153f, clean clone beside the locked copies
+     - stopped in global route
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached

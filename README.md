@@ -12,131 +12,82 @@ sequence tables. The block is built flat in ASAP7 at 1,125 MHz (888.9 ps) at
 the SS corner, with ten SRAM macros, and handed to the chip as a 132.30 um
 square hard block (see the Imandra-PIF Integration Notes in `doc/`).
 
-![M7 supply pins and clock trunk (runs R13 and R15)](runs/r13_supply.png)
+![M7 supply pins and clock trunk (run R17)](runs/r17_supply.png)
 
-The final layout of release 1.2 (run R13, whose final database the release
-run R15 rebuilt byte for byte): the VDD and VSS straps on M7 (red), which are
+The final layout of run R17: the VDD and VSS straps on M7 (red), which are
 the block's supply pins, the routed trunk of both clocks (cyan) and the
 outlines of the ten SRAM macros. Drawn by `flow/scripts/image.tcl` with
 `IMAGE_MODE=supply` (`make supply-image`).
 
 ## Targets and results
 
-Release 1.2 is commit 7271aeb. Its figures come from run R15, one
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of
-that commit, with an empty build folder, an empty HOME and the locked limits
-beside it: synthesis to GDS, both clock latency ECO passes, the hold ECO,
-views, `signoff run --release` and every own check, in 104.6 minutes.
-It gives **SIGNOFF PASS pif: 30 passed** (both modes, SS, TT and FF,
-extracted parasitics, with the release bars), and every own check passes, so
-the block is signed off. Sign-off also found the committed hand-off views in
-`release/` equal to the ones just built, and every recorded figure equal to
-`runs/signoff.csv`: R15 rebuilt the final database of the last dev run,
-R13, byte for byte. The record is `runs/r14_release.rst`. The block is flat, so
-the sign-off timing is the flat timing of the whole design.
+Release 1.2 (commit 7271aeb, release run R15, record `runs/r14_release.rst`)
+is the last release that was signed off. It has a fault that the current
+design mends: a read in flight when `core_rst_n` falls can end with
+PSLVERR low and PRDATA 0. The core's response register now has no reset and
+only an answer loads it (commit 64efbd3), and `make signoff` now fails when
+the clock region check fails (commit dd535b2). The layout was made again
+from synthesis, with one addition to the clock latency ECO for branches too
+wide to centre (commit 075a462). How the faults were found and mended, and
+the runs, are in `runs/r16_core_reset.rst`.
 
-Release 1.2 takes back the area and power that release 1.1 spent on hold
-buffers and on the scan order, without giving up what 1.1 met. How the cost
-was measured and the change planned is in `runs/r10_hold_recovery.rst`, the
-dev runs in `runs/r12_release_candidate.rst`, and the method in the
-Specification, sections Clocks, Scan, Power grid and Hold repair. The
-changes from release 1.1:
+The current design is not signed off. Its figures come from dev run R17,
+R16's build folder continued from detailed routing at commit 075a462 with
+`make gds views` and `make signoff SIGNOFF_FLAGS=--record`; the views in
+`release/` and `runs/signoff.csv` are R17's. Sign-off gives **SIGNOFF OPEN
+pif: 28 passed, open: gatesim**, and two of the own checks fail:
 
-- Hold repair in delay steps with the kit's hold cells (HB4xp67, HB2xp67,
-  HB1xp67), which give up to four times the delay of a BUFx2 for their area.
-  The platform bars every `*xp*` cell to ease pin access and congestion. Here
-  they are allowed in the hold repair only, and detailed routing of R10 to
-  R15 ended with no violation.
-- A repair margin of 15 ps at FF, derived in the Specification, and a trim of
-  every hold buffer past its need at global route and in the hold ECO, which
-  read one mode each. Hold in `shift` is mended by the hold ECO from a
-  session of its own, since a session that reads the shift constraints over
-  func's kept func's exceptions and stopped the timer (R12's record).
-- Scan stitched by clock region: 3 crossings instead of 374, and no hold
-  buffer on a scan hop between regions (599 in R9). Each chain ends on a port
-  buffer made by the stitching stage.
-- The training table's staging flops set beside the table, a cluster span
-  limit at any size, branches of at most 125 sinks, and M5 straps at 1.9 um,
-  two of each net over every regfile and the pilot table (design review C5
-  and G2).
-- Clock nets routed on M5 to M7, as the tree's wire estimate assumes: with M4
-  allowed, one branch feed took a 95 um detour in R12 and its branch ended at
-  371.0 ps.
+- `gatesim`: the bench's `+test=core_reset` fails on both netlists from
+  seed 1 and from all ones, on its wait bound for a pilot write held
+  through both resets (listed in `signoff/pending`, see Open items).
+- The clock region check: branch `clock_ungated_west_5` ends at 350.0 ps
+  at SS, over the 350 ps limit by less than 0.1 ps, in `func` and `shift`.
+  The probe of the check itself passes.
 
-Release 1.1 (commit b9584cf, run R9, record `runs/r9_release.rst`) can
-still be rebuilt from its own commit: `git checkout b9584cf` and
-`make signoff THREADS=8` with an empty build folder; its views are in
-`release/` at that commit. So can release 1.0 (commit 0baf0ad, run R5).
-
-Release 1.1 (R9) against release 1.2 (R15), for the README's targets and
-the change's own. Sign-off figures come from each release run's
-`signoff run --release`, the rest from the own checks and
-`make hold-classes` on its final database. Every figure of the target table
-below is set beside R9's in `runs/r14_release.rst`.
-
-| figure | R9 (release 1.1, b9584cf) | R15 (release 1.2, 7271aeb) |
-|---|---|---|
-| setup slack at SS, `func`; `shift` | +42.2 ps; +4,793.0 ps | +36.9 ps; +4,660.0 ps |
-| hold slack at FF, `func` and `shift` | +11.2 ps | +11.8 ps |
-| hold buffers, count and area | 8,626 BUFx2, 628.8 um2 | 3,750 (993 HB4xp67, 1,299 HB2xp67, 1,247 HB1xp67, 211 BUFx2), 284.2 um2 (45.2%) |
-| hold buffers' standard-cell power at full load (SS) | 2.50 mW | 0.82 mW |
-| standard-cell area, placed cells | 5,495.9 um2, 44,137 (48,147 with taps) | 5,140.0 um2, 39,301 (43,311 with taps) |
-| standard-cell power at full load (SS), workload (TT), 300G, idle | 31.08, 13.31, 20.01, 4.72 mW (idle 15.2%) | 28.57, 11.11, 18.19, 4.46 mW (idle 15.6%) |
-| power on the workload, block | 45.31 mW | 43.12 mW |
-| insertion delay at SS, `core_clk`; `pclk` | 282.7 to 348.6 ps; 290.1 to 335.5 ps | 283.2 to 346.9 ps; 288.8 to 335.7 ps |
-| least room of a cluster in the window (target 10 ps) | 1 to 3 ps at the staging clusters | 3.1 ps; staging words 4.1 to 6.2 ps |
-| skew, clock check at SS and FF; sign-off | 17.6, 33.2 ps; 47.7 ps | 15.1, 26.5 ps; 45.4 ps |
-| regional gate clock pins at SS | 82.3 ps | 77.5 ps |
-| static IR drop, VDD; VSS | 0.86% (6.04 mV); 0.81% (5.69 mV) | 0.60% (4.23 mV); 0.81% (5.67 mV) |
-| scan: chains, region crossings | 8 of 630 to 631 flops, 374 | 8 of 630 to 631 flops, 3 |
-| DRC, LVS; router violations, overflow | clean; 0, 0 | clean; 0, 0 |
-| gated share, SLVT share | 94.9%, 0.0% | 94.9%, 0.0% |
-| coverage; mutants caught | 99.3%, 98.0%; 29 of 30, 20 of 20 | the same |
-
-Setup fell by 5.3 ps on release 1.1's worst path (the mapper's valid bit
-into lane 1's credit count), whose capture branch came 5.1 ps earlier; it
-stays above the change's floor of +30 ps. Two targets of the change stay
-missed and are listed under Open items: every cluster 10 ps inside the
-window, and the `rx_data` inputs' median hold within about 5 ps of the
-repair margin.
+No run has yet built this design from a clean checkout. Release 1.1
+(commit b9584cf, run R9) and release 1.0 (commit 0baf0ad, run R5) can still
+be rebuilt from their own commits with `make signoff THREADS=8` in an empty
+build folder, and so can release 1.2.
 
 RTL freeze is declared at commit aeb1ba6, with the outline fixed at a core of
 127.98 um square (474 rows) inside a 132.30 um die, 17,503 um2. Later RTL
-changes need a reason from a report, a review or a failing test. One has
-followed: commit 793fbaf takes the core reset out of the training staging
-register's clock gates, on the failing run `+test=core_reset`.
+changes need a reason from a report, a review or a failing test. Two have
+followed, both on failing `+test=core_reset` runs: commit 793fbaf takes the
+core reset out of the training staging register's clock gates, and commit
+64efbd3 takes the reset out of the core's response register.
 
-Figures come from `signoff run --release` in run R15 (its report), or from
-the project's own scripts named in the row, run by `make signoff` on the same
+Figures come from `signoff run` in run R17 (its report), or from the
+project's own scripts named in the row, run by `make signoff` on the same
 database. SRAM timing and power rest on typical-only views and the macros'
 stated figures, so those paths and that power are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup slack at SS, both modes | >= 0 | +36.9 ps (`func`), +4,660.0 ps (`shift`) | R15, 7271aeb |
-| hold slack at FF, both modes | >= 0 | +11.8 ps | R15, 7271aeb |
-| placed WNS before the first route | >= -44 ps | 0 (worst path +96.1 ps; +23.6 ps on global-route parasitics) | R15, 7271aeb |
-| insertion delay, every flop and macro clock pin (SS) | 280 to 350 ps | 283.2 to 346.9 ps in `func` and `shift`; `pclk` 288.8 to 335.7 ps (`scripts/clock_regions.tcl`) | R15, 7271aeb |
-| skew across regions and macros | 80 ps | 15.1 ps at SS, 26.5 ps at FF (`scripts/clock_regions.tcl`); 45.4 ps in sign-off | R15, 7271aeb |
-| regional gate clock pins | within 130 ps | 77.5 ps at SS | R15, 7271aeb |
-| flops outside the pass-through behind a clock gate | >= 85% | 94.9% (`scripts/gated_share.py`) | R15, 7271aeb |
-| SLVT share of cells | <= 25% | 0.0%, 0 of 39,301 cells (`scripts/slvt_share.py`) | R15, 7271aeb |
+| setup slack at SS, both modes | >= 0 | +35.9 ps (`func`), +4,633.1 ps (`shift`) | R17, 075a462 |
+| hold slack at FF, both modes | >= 0 | +7.2 ps | R17, 075a462 |
+| placed WNS before the first route | >= -44 ps | 0; on global-route parasitics -17.2 ps before the route stage's repair and +17.7 ps after | R16, dd535b2 |
+| insertion delay, every flop and macro clock pin (SS) | 280 to 350 ps | **missed**: 283.1 to 350.0 ps in `func` and `shift`, one branch over by less than 0.1 ps; `pclk` 290.8 to 342.2 ps (`scripts/clock_regions.tcl`) | R17, 075a462 |
+| skew across regions and macros | 80 ps | 19.4 ps at SS, 37.3 ps at FF (`scripts/clock_regions.tcl`); 47.0 ps in sign-off | R17, 075a462 |
+| regional gate clock pins | within 130 ps | 79.1 ps at SS | R17, 075a462 |
+| flops outside the pass-through behind a clock gate | >= 85% | 94.9% (`scripts/gated_share.py`) | R17, 075a462 |
+| SLVT share of cells | <= 25% | 0.0%, 12 of 39,281 cells (`scripts/slvt_share.py`) | R17, 075a462 |
 | utilization at floorplan | 48% | 47.96% | R1, 6f673d3 (outline unchanged since) |
-| static IR drop | 3% per rail | 0.60% (4.23 mV) on VDD, 0.81% (5.67 mV) on VSS, fed along the block's M7 pins; under chip M8 straps see the Integration Notes, Power | R15, 7271aeb |
-| power on the workload | | 43.12 mW, 32.0 mW of it the macros | R15, 7271aeb |
-| idle standard-cell power | <= 18% of full load | 15.6%, 4.46 of 28.57 mW at SS; 300G setting 18.19 mW (`scripts/power_activity.py`, `scripts/idle_power.py`) | R15, 7271aeb |
-| no control output unknown after reset (four-state) | none | none in 300 cycles (`scripts/xcheck.py`, final netlist) | R15, 7271aeb |
-| pass-through structure | two flops per bit | 513 of 513 bits (`scripts/passthrough_structure.py`) | R15, 7271aeb |
-| scan shift through every chain | all chains | 8 chains of 630 to 631 flops (`scripts/scan_shift_sim.py`) | R15, 7271aeb |
-| hand-off views agree | | LEF, netlist, 2 Liberty models and 2 constraint sets agree, supply pins on M7 clear of obstructions; the check fails on 6 bad copies (`scripts/check_views.py`); the committed views in `release/` equal the rebuilt ones (sign-off) | R15, 7271aeb |
-| DRC, LVS | clean | clean; DRC on 40 of 196 windows, 14,244 markers in 13 rules that stock blocks break | R15, 7271aeb |
-| router violations, overflow | 0 | 0, 0 | R15, 7271aeb |
-| coverage on the RTL | 90% of lines and branches | 99.3%, 98.0% | R15, 7271aeb |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | R15, 7271aeb |
-| payload per superframe (T = 64, P = 32) | 3,906 | 3,906 (`+test=workload`) | R15, 7271aeb |
-| pass-through | 2 cycles | 2 (`+test=workload`) | R15, 7271aeb |
-| mapper latency | <= 10 cycles | 10 (`+test=workload`) | R15, 7271aeb |
-| placed instances | about 48,000 planned | 43,311 with taps (39,301 cells); the plan was an estimate, and the count is neither padded nor cut | R15, 7271aeb |
+| static IR drop | 3% per rail | 0.85% (5.96 mV) on VDD, 0.64% (4.47 mV) on VSS, fed along the block's M7 pins; under chip M8 straps see the Integration Notes, Power | R17, 075a462 |
+| power on the workload | | 43.36 mW, 32.0 mW of it the macros | R17, 075a462 |
+| idle standard-cell power | <= 18% of full load | 15.6%, 4.45 of 28.59 mW at SS; 300G setting 18.24 mW (`scripts/power_activity.py`, `scripts/idle_power.py`) | R17, 075a462 |
+| no control output unknown after reset (four-state) | none | none in 300 cycles (`scripts/xcheck.py`, final netlist) | R17, 075a462 |
+| pass-through structure | two flops per bit | 513 of 513 bits (`scripts/passthrough_structure.py`) | R17, 075a462 |
+| scan shift through every chain | all chains | 8 chains of 630 to 631 flops (`scripts/scan_shift_sim.py`) | R17, 075a462 |
+| hand-off views agree | | LEF, netlist, 2 Liberty models and 2 constraint sets agree, supply pins on M7 clear of obstructions; the check fails on 6 bad copies (`scripts/check_views.py`); the views in `release/` are R17's | R17, 075a462 |
+| DRC, LVS | clean | clean; DRC on 40 of 196 windows, 14,115 markers in 13 rules that stock blocks break | R17, 075a462 |
+| router violations, overflow | 0 | 0, 0 | R17, 075a462 |
+| gate-level simulation, every run from three random starts and all ones | all pass | **open**: 20 of 22; `+test=core_reset` fails on both netlists from seed 1 and all ones (bench wait bound, see Open items) | R17, 075a462 |
+| coverage on the RTL | 90% of lines and branches | 99.3%, 98.0% | R17, 075a462 |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | R17, 075a462 |
+| payload per superframe (T = 64, P = 32) | 3,906 | 3,906 (`+test=workload`) | R17, 075a462 |
+| pass-through | 2 cycles | 2 (`+test=workload`) | R17, 075a462 |
+| mapper latency | <= 10 cycles | 10 (`+test=workload`) | R17, 075a462 |
+| placed instances | about 48,000 planned | 43,291 with taps (39,281 cells); the plan was an estimate, and the count is neither padded nor cut | R17, 075a462 |
 
 The SDC sets no `set_max_transition -clock_path`, so the project has no own
 check of clock pin slew; sign-off's electrical check covers the slew limits.
@@ -151,6 +102,23 @@ repairs slew and setup on the routed database before it mends hold (`runs/r2_eco
 
 ## Open items
 
+- The current design is not signed off (see Targets and results). Sign-off
+  ends OPEN on the two gate-level `+test=core_reset` runs in
+  `signoff/pending`. The bench counts its wait bound of 31 `pclk` cycles
+  from the start of an access phase, including the cycles that an access
+  spends held in APB reset, while the Interface, section APB reset, counts
+  it from the slave's first edge out of reset. From seed 1 and from all ones
+  a pilot write held through both resets is served 33 cycles into its
+  access phase, at least 8 of them before that edge. The previous RTL fails
+  in the same way from these starts, and the bench is held fixed.
+- The clock region check fails in R17: `clock_ungated_west_5` came 49.5 ps
+  late out of detailed routing, the clock ECO left it 2.2 ps inside the
+  window, and the hold ECO and the final extraction took it to 350.0 ps. The
+  ECO's second pass cannot make a root faster than its routed size. A trial
+  that lets a root grow into empty sites beside it was run on R16's routed
+  database and did not move this branch; it is not in the flow.
+- No `make signoff` has been run on the current design from a clean
+  checkout.
 - One mutant survives (29 of 30 caught): `u_control.state[0]` stuck at 0 in
   the accept term makes the core copy the held APB request a second time,
   in the cycle after it accepts it. The APB side changes that request only
@@ -160,9 +128,9 @@ repairs slew and setup on the routed database before it mends hold (`runs/r2_eco
   holds a write across the end of a core reset (released with, before and
   after the APB reset) and checks the outcome that the interface gives; it
   passes on the design and on the mutant alike.
-- No cell cluster ends 10 ps inside the insertion window at SS: in release 1.2
-  (R15) the least room is 3.1 ps, the staging words keep 4.1 to 6.2 ps, and 7 of 93
-  branches in `func` keep 10 ps. With the 5% derates a compact branch at
+- No cell cluster ends 10 ps inside the insertion window at SS: in R17 one
+  branch ends at 350.0 ps (above), and in release 1.2 (R15) the least room
+  was 3.1 ps and 7 of 93 branches in `func` kept 10 ps. With the 5% derates a compact branch at
   about 315 ps is about 48 ps wide, so a centred branch keeps at most 11 ps
   at either end, and the clock ECO centres only the branches within 3 ps of
   an end. Three changes were made toward it: the staging flops beside the
@@ -173,8 +141,8 @@ repairs slew and setup on the routed database before it mends hold (`runs/r2_eco
   25.7).
 - The hold ECO mends a shift endpoint with two BUFx2 whatever its slack: in
   R12, whose late branch left `u_control.access_data` at -25.8 ps in `shift`
-  before the ECO, two were not enough (-3.4 ps at sign-off). In R13 and R15 the
-  worst was -2.6 ps before the ECO.
+  before the ECO, two were not enough (-3.4 ps at sign-off). In R17 the worst
+  was -3.5 ps before the ECO (`u_apb_slave.apb_prdata[5]`).
 - The clock ECO never takes out a chain's first cell, so a branch that comes
   late by more than its chain's tail can give cannot be centred (R12).
 - The clock latency ECO centres branches without looking at data slack; it
@@ -184,9 +152,9 @@ repairs slew and setup on the routed database before it mends hold (`runs/r2_eco
   length of the block's 12 M7 pins per rail; a chip grid feeds them only where
   its M8 straps cross, which the Integration Notes give by pitch. The chip's
   bumps are not known here, and no chip-level grid has been built on the
-  abstract. In release 1.1 lane 0's regfiles have one M5 strap of each net
-  and the worst drop; release 1.2 gives them two (R15: 0.60%, 4.23 mV, on
-  VDD, against 0.86% in release 1.1).
+  abstract. Every regfile and the pilot table have two M5 straps of each
+  net; in R17 the worst drop is 0.85% (5.96 mV) on VDD, at the ungated
+  clock tap.
 - sign-off's DRC runs on 40 of the die's 196 windows (its default draw).
 - Read by OpenSTA in `shift`, the flops behind clock gates are untimed,
   since OpenSTA passes no rising edge through a gate whose SE is held at 1;
@@ -203,7 +171,7 @@ repairs slew and setup on the routed database before it mends hold (`runs/r2_eco
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `pif_pkg.sv` holds `WINDOW_SYMBOLS` and `INIT_CREDITS_DEFAULT` |
 | `macros/` | the project's behavioural models of the three SRAM macros, written from their LEF pins |
-| `tb/` | the self-checking testbench (`pif_tb`, eleven runs) and its open items |
+| `tb/` | the self-checking testbench (`pif_tb`, eleven runs) |
 | `model/` | the Python reference model of the symbol stream and its tests |
 | `doc/` | the specification, the interface (ports and registers), the integration notes and the design review |
 | `flow/` | ORFS synthesis settings, the constraints (`pif.sdc`, modes `func` and `shift`) and the own layout stages |
@@ -249,7 +217,9 @@ folder.
 check fails. It also runs `tests/shares/probe_shares.py`, which writes two
 copies of the final database made bad on purpose (30% of the cells swapped to
 SLVT; 15% of the gated flops moved onto the clock port's net) and needs the
-SLVT and gated-share checks to fail on them.
+SLVT and gated-share checks to fail on them, and `make own-probe-clock-regions`,
+which needs the clock region check to fail on a copy whose clock root is a
+hold cell (`tests/clock_regions/weak_root.py`).
 
 The views (`build/flow/views`) are the abstract LEF, the final netlist,
 stand-alone constraints for each mode (`pif_func.sdc`, `pif_shift.sdc`), a
