@@ -434,11 +434,11 @@ rail. A chip grid feeds the pins only where its M8 straps cross them, so its pit
 table gives the drop of the block alone with horizontal M8 straps of 0.5 um
 at several pitches per net as the only source, from
 ``scripts/chip_grid_drop.tcl`` (``make chip-grid-drop``) on the placed
-database of run R12, which the release shares, with the macros at their
+database of run R16, which R17 shares, with the macros at their
 budgeted power and the standard cells at the default activity at SS. That
 method is the flow's own and reads higher than sign-off's.
 
-.. list-table:: Drop of the block under a chip grid of M8 straps (flow's method, 0.63 V, run R12)
+.. list-table:: Drop of the block under a chip grid of M8 straps (flow's method, 0.63 V, run R16)
    :header-rows: 1
 
    * - M8 pitch per net (um)
@@ -446,7 +446,7 @@ method is the flow's own and reads higher than sign-off's.
      - VSS (mV)
    * - M7 pins fed along their length
      - 5.50
-     - 5.23
+     - 5.22
    * - 5.4
      - 6.59
      - 6.27
@@ -454,10 +454,10 @@ method is the flow's own and reads higher than sign-off's.
      - 6.41
      - 6.50
    * - 21.6
-     - 8.68
-     - 8.77
+     - 8.69
+     - 8.79
    * - 32.4
-     - 10.40
+     - 10.50
      - 10.90
    * - 43.2
      - 16.20

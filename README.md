@@ -135,10 +135,10 @@ repairs slew and setup on the routed database before it mends hold (`runs/r2_eco
   at either end, and the clock ECO centres only the branches within 3 ps of
   an end. Three changes were made toward it: the staging flops beside the
   table, the span limit at any size, and 125 sinks a branch.
-- The hold repair still ends above its margin at the `rx_data` inputs: in release
-  1.2 (R15) they keep 31.3 ps of hold at FF at the median and `map_data` 20.5 ps,
-  against the 15 ps margin and the target of about 20 ps (R9: 36.5 and
-  25.7).
+- The hold repair still ends above its margin at the `rx_data` inputs: in R17
+  they keep 33.5 ps of hold at FF at the median and `map_data` 20.9 ps
+  (release 1.2: 31.3 and 20.5), against the 15 ps margin and the target of
+  about 20 ps.
 - The hold ECO mends a shift endpoint with two BUFx2 whatever its slack: in
   R12, whose late branch left `u_control.access_data` at -25.8 ps in `shift`
   before the ECO, two were not enough (-3.4 ps at sign-off). In R17 the worst
