@@ -459,6 +459,52 @@ proc centre {name} {
     }
     set off [lindex $best 2]
   }
+
+  # Pairs
+  # One change at a time can stop short: in run R17 taking out a chain cell
+  # put a late branch 10.6 ps early and a smaller root 16.9 ps late, against
+  # 9.3 ps late as it was, while the two together would centre it. A branch
+  # still off is tried once more with every chain change and root size
+  # together.
+  set root $::branch_roots($name)
+  if {abs($off) >= $::tolerance && [string match BUF* [[$root getMaster] getName]]} {
+    set current [tail_masters $name]
+    set root_master [[$root getMaster] getName]
+    set best [list [expr {abs($off) - 0.2}] $current $root_master $off]
+    set tail [lrange [dict get $::chains $name] 1 end]
+    set candidates {}
+    foreach index [lsearch -all $current *] {
+      foreach master $::delay_buffers {
+        if {$master ne [lindex $current $index] && [fits [lindex $tail $index] $master]} {
+          lappend candidates [lreplace $current $index $index $master]
+        }
+      }
+    }
+    if {[llength $current]} {
+      lappend candidates [lrange $current 0 end-1]
+    }
+    if {[llength $current] < 8} {
+      foreach master $::delay_buffers {
+        lappend candidates [concat $current $master]
+      }
+    }
+    foreach masters $candidates {
+      change_chain $name $masters
+      foreach master $::root_buffers {
+        if {![fits $root $master]} {
+          continue
+        }
+        resize $root $master
+        set trial [offset $name]
+        if {abs($trial) < [lindex $best 0]} {
+          set best [list [expr {abs($trial)}] $masters $master $trial]
+        }
+      }
+    }
+    change_chain $name [lindex $best 1]
+    resize $root [lindex $best 2]
+    set off [lindex $best 3]
+  }
   return $off
 }
 
