@@ -290,7 +290,8 @@ estimate. Routed wires move branches by up to 30 ps from that estimate, so a
 clock latency ECO after detailed routing times each branch on the extracted
 wires and changes the chain behind the first chain cell and the root's size
 (never wider than the routed cell) until each branch is within 2 ps of the
-window's middle. A branch wider than the window less 3 ps at each end cannot
+window's middle, trying a chain change and a root size together where single
+changes stop short. A branch wider than the window less 3 ps at each end cannot
 be centred, so the ECO first gives each of its sinks that lies more than
 40 um from its tree buffer a BUFx4 of its own, fed from that buffer's input.
 It runs twice, and the second pass mends what the routing of the first

@@ -238,3 +238,13 @@ Hold is at FF once the tree is built. Area is standard cells and macros.
      - not reached
      - not reached
      - not reached
+   * - :doc:`r16_core_reset` (R19)
+     - 1e41451 (as c01d13e), R16's folder from the clock ECO
+     - GDS, views, ``signoff run --record`` (OPEN: gatesim, listed) and every own check
+     - +37.2 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 8,933
+     - 43,291

@@ -113,8 +113,12 @@ A trial of the ECO that let a routed cell take a wider size where the sites
 to its right were empty ran both passes on R16's routed database. It made
 the root of ``clock_lane0_inner_middle`` a BUFx16f in the second pass, but
 left ``clock_ungated_west_5`` as it was (9.3 ps off before and after), so it
-was not committed. The branch's chain starts beside its root, about 42 um from the
-repeater that feeds it, and the ECO never changes a chain's first cell.
+was not committed. The second pass, timed with a print of every trial,
+showed why: taking out the chain's last BUFx3 put the branch 10.6 ps early
+and a smaller root put it 16.9 ps late, each worse than 9.3 ps late, so the
+one-change-at-a-time search kept neither, while both together centre it.
+The ECO now tries a branch that is still off once more with every chain
+change paired with every root size (commit 1e41451).
 
 R17 sign-off and own checks
 ---------------------------
@@ -163,9 +167,43 @@ R18: the release run, stopped
 R18 was ``make signoff THREADS=8`` from a clone of commit 535153f beside the
 locked copies, started after R17's sign-off. When R17's clock region check
 failed it was stopped in its global route stage, since it would build R17's
-layout again. So no run has built the current design from a clean checkout.
+layout again. R19 came after it, and no run has built the current design
+from a clean checkout.
 
-Release 1.2 against R17
+R19: R16 continued with the paired search
+-----------------------------------------
+
+R19 copied R16's build folder and ran the flow of commit 1e41451 (the same
+flow files, committed on a branch first as c01d13e) from the clock ECO:
+``make gds views``, the views copied to ``release/``, then
+``make signoff SIGNOFF_FLAGS=--record``. The make also ran synthesis again,
+since the worktree's RTL files were newer than the copied results; the
+netlist came out the same, so no layout stage before the clock ECO ran.
+In the first ECO pass ``clock_ungated_west_5`` went from 49.5 ps late to
+centred (288.9 to 341.1 ps after rerouting), its chain emptied and its root
+a BUFx4. After the second pass every branch keeps at least 1.7 ps of room
+(``clock_lane0_inner_middle``, 283.2 to 348.3 ps, 65.1 ps wide).
+
+Sign-off gives the same verdict as R17, SIGNOFF OPEN with only ``gatesim``
+open (28 passed), with setup +37.2 ps at SS and hold +6.8 ps at FF. The
+clock region check passes: 283.5 to 349.4 ps at SS in ``func``.
+Every own check passes, and ``make signoff`` exits 0::
+
+    clock_regions: PASS func slow
+    clock_regions: PASS func fast
+    clock_regions: PASS shift slow
+    clock_regions: PASS shift fast
+    probe_clock_regions: PASS own-clock-regions fails the weak root copy
+    PASS gated_share 94.9% is at least 85%
+    PASS slvt_share 0.1% is at most 25%
+    PASS idle_power 15.6% is at most 18%
+    xcheck: PASS
+    passthrough_structure: PASS
+    SCAN SHIFT PASS: 8 chains of 630 to 631 flops, 1326 shift cycles
+    probe_shares: PASS 4 cases
+    PASS views: LEF, netlist, 2 models and 2 constraint sets agree
+
+Release 1.2 against R19
 -----------------------
 
 .. list-table::
@@ -173,19 +211,19 @@ Release 1.2 against R17
 
    * - Figure
      - Release 1.2 (R15, 7271aeb)
-     - R17 (075a462)
+     - R19 (1e41451)
    * - Setup at SS, ``func`` and ``shift`` (ps)
      - +36.9, +4,660.0
-     - +35.9, +4,633.1
+     - +37.2, +4,633.1
    * - Hold at FF (ps)
      - +11.8
-     - +7.2
+     - +6.8
    * - Insertion at SS, ``core_clk``; ``pclk`` (ps)
      - 283.2 to 346.9; 288.8 to 335.7
-     - 283.1 to 350.0; 290.8 to 342.2
+     - 283.5 to 349.4; 290.8 to 342.2
    * - Skew, clock check at SS and FF; sign-off (ps)
      - 15.1, 26.5; 45.4
-     - 19.4, 37.3; 47.0
+     - 18.8, 33.4; 46.6
    * - Regional gate clock pins at SS (ps)
      - 77.5
      - 79.1
@@ -197,10 +235,10 @@ Release 1.2 against R17
      - 43.36
    * - Standard-cell power at SS: full load, 300G, idle (mW)
      - 28.57, 18.19, 4.46
-     - 28.59, 18.24, 4.45
+     - 28.58, 18.24, 4.45
    * - Cells, instances with taps; standard-cell area
      - 39,301, 43,311; 5,140.0 um2
-     - 39,281, 43,291; 5,153.5 um2
+     - 39,281, 43,291; 5,153.1 um2
    * - DRC stock-rule markers (40 of 196 windows)
      - 14,244
      - 14,115
@@ -211,7 +249,7 @@ Release 1.2 against R17
      - 22 of 22
      - 20 of 22 (listed)
 
-The GDS and SPEF files of R17 are build outputs and are not committed:
+The GDS and SPEF files of R19 are build outputs and are not committed:
 
 .. list-table::
    :header-rows: 1
@@ -220,24 +258,26 @@ The GDS and SPEF files of R17 are build outputs and are not committed:
      - Bytes
      - SHA-256
    * - ``build/flow/6_final.gds``
-     - 69,132,888
-     - ``f273836e2b93c588d6f840a363565eda2c2f6d17980ee8b1b72a462bca54d750``
+     - 69,141,636
+     - ``13e87fc130f804827abfe201a7006e38087307e51a7fef2dca2de84e5316a4f0``
    * - ``build/flow/6_final.spef``
-     - 77,365,932
-     - ``22ff2393787cb305601adacbba30a8e2140ff6be5e2f742651741f3a647d9825``
+     - 77,368,261
+     - ``71ed5e0497dac39ce59d8765915e28798a1d958fee62075b940d7d482f573a6c``
    * - ``build/flow/views/pif_slow.spef``
-     - 77,365,932
-     - ``4ff93fe2cf07a6064291244567539ce56c39a496754fc493518ed1c86ac0a60f``
+     - 77,368,261
+     - ``f5e40dbcabbaa4c19c2a2deeee4f555e1a6d6ed3109ee6d43172564978d18a4e``
    * - ``build/flow/views/pif_fast.spef``
-     - 77,365,932
-     - ``e482117b9a6ca4c7b196b8fb7a83c7bc326add60b72374baf69c735b35420dcf``
+     - 77,368,261
+     - ``c5d44d928604993a87bf8e5e8858034311480ca5c2cd6fbdee0bd0d603a15b65``
 
-``runs/r17_supply.png`` (``make supply-image``) shows R17's M7 supply straps
+``runs/r19_supply.png`` (``make supply-image``) shows R19's M7 supply straps
 and the routed trunk of both clocks.
 
 Not run or not checked
 ----------------------
 
 - No run of the current design from a clean checkout (R18 was stopped).
+- ``make hold-classes`` and ``make worst-paths`` were run on R17, not on
+  R19.
 - The hold path terms that ``make hold-classes`` prints after the classes
   were not read for R17.

@@ -12,9 +12,9 @@ sequence tables. The block is built flat in ASAP7 at 1,125 MHz (888.9 ps) at
 the SS corner, with ten SRAM macros, and handed to the chip as a 132.30 um
 square hard block (see the Imandra-PIF Integration Notes in `doc/`).
 
-![M7 supply pins and clock trunk (run R17)](runs/r17_supply.png)
+![M7 supply pins and clock trunk (run R19)](runs/r19_supply.png)
 
-The final layout of run R17: the VDD and VSS straps on M7 (red), which are
+The final layout of run R19: the VDD and VSS straps on M7 (red), which are
 the block's supply pins, the routed trunk of both clocks (cyan) and the
 outlines of the ten SRAM macros. Drawn by `flow/scripts/image.tcl` with
 `IMAGE_MODE=supply` (`make supply-image`).
@@ -27,22 +27,20 @@ design mends: a read in flight when `core_rst_n` falls can end with
 PSLVERR low and PRDATA 0. The core's response register now has no reset and
 only an answer loads it (commit 64efbd3), and `make signoff` now fails when
 the clock region check fails (commit dd535b2). The layout was made again
-from synthesis, with one addition to the clock latency ECO for branches too
-wide to centre (commit 075a462). How the faults were found and mended, and
-the runs, are in `runs/r16_core_reset.rst`.
+from synthesis, with two additions to the clock latency ECO: a buffer of
+its own for a far sink in a branch too wide to centre (commit 075a462), and
+chain changes tried together with root sizes (commit 1e41451). The faults,
+their mends and the runs are recorded in `runs/r16_core_reset.rst`.
 
-The current design is not signed off. Its figures come from dev run R17,
-R16's build folder continued from detailed routing at commit 075a462 with
-`make gds views` and `make signoff SIGNOFF_FLAGS=--record`; the views in
-`release/` and `runs/signoff.csv` are R17's. Sign-off gives **SIGNOFF OPEN
-pif: 28 passed, open: gatesim**, and two of the own checks fail:
-
-- `gatesim`: the bench's `+test=core_reset` fails on both netlists from
-  seed 1 and from all ones, on its wait bound for a pilot write held
-  through both resets (listed in `signoff/pending`, see Open items).
-- The clock region check: branch `clock_ungated_west_5` ends at 350.0 ps
-  at SS, over the 350 ps limit by less than 0.1 ps, in `func` and `shift`.
-  The probe of the check itself passes.
+The current design is not signed off. Its figures come from dev run R19,
+R16's build folder continued from the clock latency ECO with the flow of
+commit 1e41451, by `make gds views` and `make signoff
+SIGNOFF_FLAGS=--record`; the views in `release/` and `runs/signoff.csv` are
+R19's. Sign-off gives **SIGNOFF OPEN pif: 28 passed, open: gatesim**: the
+bench's `+test=core_reset` fails on both netlists from seed 1 and from all
+ones, on its wait bound for a pilot write held through both resets (listed
+in `signoff/pending`, see Open items). `make signoff` exits 0, and every
+own check passes, the clock region check among them.
 
 No run has yet built this design from a clean checkout. Release 1.1
 (commit b9584cf, run R9) and release 1.0 (commit 0baf0ad, run R5) can still
@@ -56,38 +54,38 @@ followed, both on failing `+test=core_reset` runs: commit 793fbaf takes the
 core reset out of the training staging register's clock gates, and commit
 64efbd3 takes the reset out of the core's response register.
 
-Figures come from `signoff run` in run R17 (its report), or from the
+Figures come from `signoff run` in run R19 (its report), or from the
 project's own scripts named in the row, run by `make signoff` on the same
 database. SRAM timing and power rest on typical-only views and the macros'
 stated figures, so those paths and that power are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup slack at SS, both modes | >= 0 | +35.9 ps (`func`), +4,633.1 ps (`shift`) | R17, 075a462 |
-| hold slack at FF, both modes | >= 0 | +7.2 ps | R17, 075a462 |
+| setup slack at SS, both modes | >= 0 | +37.2 ps (`func`), +4,633.1 ps (`shift`) | R19, 1e41451 |
+| hold slack at FF, both modes | >= 0 | +6.8 ps | R19, 1e41451 |
 | placed WNS before the first route | >= -44 ps | 0; on global-route parasitics -17.2 ps before the route stage's repair and +17.7 ps after | R16, dd535b2 |
-| insertion delay, every flop and macro clock pin (SS) | 280 to 350 ps | **missed**: 283.1 to 350.0 ps in `func` and `shift`, one branch over by less than 0.1 ps; `pclk` 290.8 to 342.2 ps (`scripts/clock_regions.tcl`) | R17, 075a462 |
-| skew across regions and macros | 80 ps | 19.4 ps at SS, 37.3 ps at FF (`scripts/clock_regions.tcl`); 47.0 ps in sign-off | R17, 075a462 |
-| regional gate clock pins | within 130 ps | 79.1 ps at SS | R17, 075a462 |
-| flops outside the pass-through behind a clock gate | >= 85% | 94.9% (`scripts/gated_share.py`) | R17, 075a462 |
-| SLVT share of cells | <= 25% | 0.0%, 12 of 39,281 cells (`scripts/slvt_share.py`) | R17, 075a462 |
+| insertion delay, every flop and macro clock pin (SS) | 280 to 350 ps | 283.5 to 349.4 ps in `func` and `shift`; `pclk` 290.8 to 342.2 ps (`scripts/clock_regions.tcl`) | R19, 1e41451 |
+| skew across regions and macros | 80 ps | 18.8 ps at SS, 33.4 ps at FF (`scripts/clock_regions.tcl`); 46.6 ps in sign-off | R19, 1e41451 |
+| regional gate clock pins | within 130 ps | 79.1 ps at SS | R19, 1e41451 |
+| flops outside the pass-through behind a clock gate | >= 85% | 94.9% (`scripts/gated_share.py`) | R19, 1e41451 |
+| SLVT share of cells | <= 25% | 0.1%, 21 of 39,281 cells (`scripts/slvt_share.py`) | R19, 1e41451 |
 | utilization at floorplan | 48% | 47.96% | R1, 6f673d3 (outline unchanged since) |
-| static IR drop | 3% per rail | 0.85% (5.96 mV) on VDD, 0.64% (4.47 mV) on VSS, fed along the block's M7 pins; under chip M8 straps see the Integration Notes, Power | R17, 075a462 |
-| power on the workload | | 43.36 mW, 32.0 mW of it the macros | R17, 075a462 |
-| idle standard-cell power | <= 18% of full load | 15.6%, 4.45 of 28.59 mW at SS; 300G setting 18.24 mW (`scripts/power_activity.py`, `scripts/idle_power.py`) | R17, 075a462 |
-| no control output unknown after reset (four-state) | none | none in 300 cycles (`scripts/xcheck.py`, final netlist) | R17, 075a462 |
-| pass-through structure | two flops per bit | 513 of 513 bits (`scripts/passthrough_structure.py`) | R17, 075a462 |
-| scan shift through every chain | all chains | 8 chains of 630 to 631 flops (`scripts/scan_shift_sim.py`) | R17, 075a462 |
-| hand-off views agree | | LEF, netlist, 2 Liberty models and 2 constraint sets agree, supply pins on M7 clear of obstructions; the check fails on 6 bad copies (`scripts/check_views.py`); the views in `release/` are R17's | R17, 075a462 |
-| DRC, LVS | clean | clean; DRC on 40 of 196 windows, 14,115 markers in 13 rules that stock blocks break | R17, 075a462 |
-| router violations, overflow | 0 | 0, 0 | R17, 075a462 |
-| gate-level simulation, every run from three random starts and all ones | all pass | **open**: 20 of 22; `+test=core_reset` fails on both netlists from seed 1 and all ones (bench wait bound, see Open items) | R17, 075a462 |
-| coverage on the RTL | 90% of lines and branches | 99.3%, 98.0% | R17, 075a462 |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | R17, 075a462 |
-| payload per superframe (T = 64, P = 32) | 3,906 | 3,906 (`+test=workload`) | R17, 075a462 |
-| pass-through | 2 cycles | 2 (`+test=workload`) | R17, 075a462 |
-| mapper latency | <= 10 cycles | 10 (`+test=workload`) | R17, 075a462 |
-| placed instances | about 48,000 planned | 43,291 with taps (39,281 cells); the plan was an estimate, and the count is neither padded nor cut | R17, 075a462 |
+| static IR drop | 3% per rail | 0.85% (5.96 mV) on VDD, 0.64% (4.47 mV) on VSS, fed along the block's M7 pins; under chip M8 straps see the Integration Notes, Power | R19, 1e41451 |
+| power on the workload | | 43.36 mW, 32.0 mW of it the macros | R19, 1e41451 |
+| idle standard-cell power | <= 18% of full load | 15.6%, 4.45 of 28.58 mW at SS; 300G setting 18.24 mW (`scripts/power_activity.py`, `scripts/idle_power.py`) | R19, 1e41451 |
+| no control output unknown after reset (four-state) | none | none in 300 cycles (`scripts/xcheck.py`, final netlist) | R19, 1e41451 |
+| pass-through structure | two flops per bit | 513 of 513 bits (`scripts/passthrough_structure.py`) | R19, 1e41451 |
+| scan shift through every chain | all chains | 8 chains of 630 to 631 flops (`scripts/scan_shift_sim.py`) | R19, 1e41451 |
+| hand-off views agree | | LEF, netlist, 2 Liberty models and 2 constraint sets agree, supply pins on M7 clear of obstructions; the check fails on 6 bad copies (`scripts/check_views.py`); the views in `release/` are R19's | R19, 1e41451 |
+| DRC, LVS | clean | clean; DRC on 40 of 196 windows, 14,115 markers in 13 rules that stock blocks break | R19, 1e41451 |
+| router violations, overflow | 0 | 0, 0 | R19, 1e41451 |
+| gate-level simulation, every run from three random starts and all ones | all pass | **open**: 20 of 22; `+test=core_reset` fails on both netlists from seed 1 and all ones (bench wait bound, see Open items) | R19, 1e41451 |
+| coverage on the RTL | 90% of lines and branches | 99.3%, 98.0% | R19, 1e41451 |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | R19, 1e41451 |
+| payload per superframe (T = 64, P = 32) | 3,906 | 3,906 (`+test=workload`) | R19, 1e41451 |
+| pass-through | 2 cycles | 2 (`+test=workload`) | R19, 1e41451 |
+| mapper latency | <= 10 cycles | 10 (`+test=workload`) | R19, 1e41451 |
+| placed instances | about 48,000 planned | 43,291 with taps (39,281 cells); the plan was an estimate, and the count is neither padded nor cut | R19, 1e41451 |
 
 The SDC sets no `set_max_transition -clock_path`, so the project has no own
 check of clock pin slew; sign-off's electrical check covers the slew limits.
@@ -111,12 +109,6 @@ repairs slew and setup on the routed database before it mends hold (`runs/r2_eco
   a pilot write held through both resets is served 33 cycles into its
   access phase, at least 8 of them before that edge. The previous RTL fails
   in the same way from these starts, and the bench is held fixed.
-- The clock region check fails in R17: `clock_ungated_west_5` came 49.5 ps
-  late out of detailed routing, the clock ECO left it 2.2 ps inside the
-  window, and the hold ECO and the final extraction took it to 350.0 ps. The
-  ECO's second pass cannot make a root faster than its routed size. A trial
-  that lets a root grow into empty sites beside it was run on R16's routed
-  database and did not move this branch; it is not in the flow.
 - No `make signoff` has been run on the current design from a clean
   checkout.
 - One mutant survives (29 of 30 caught): `u_control.state[0]` stuck at 0 in
@@ -128,9 +120,9 @@ repairs slew and setup on the routed database before it mends hold (`runs/r2_eco
   holds a write across the end of a core reset (released with, before and
   after the APB reset) and checks the outcome that the interface gives; it
   passes on the design and on the mutant alike.
-- No cell cluster ends 10 ps inside the insertion window at SS: in R17 one
-  branch ends at 350.0 ps (above), and in release 1.2 (R15) the least room
-  was 3.1 ps and 7 of 93 branches in `func` kept 10 ps. With the 5% derates a compact branch at
+- No cell cluster ends 10 ps inside the insertion window at SS: in R19 the
+  least room is 0.6 ps (`clock_lane0_inner_middle`, 65.2 ps wide, which no
+  chain can centre with more room), and in release 1.2 (R15) it was 3.1 ps. With the 5% derates a compact branch at
   about 315 ps is about 48 ps wide, so a centred branch keeps at most 11 ps
   at either end, and the clock ECO centres only the branches within 3 ps of
   an end. Three changes were made toward it: the staging flops beside the
@@ -153,7 +145,7 @@ repairs slew and setup on the routed database before it mends hold (`runs/r2_eco
   its M8 straps cross, which the Integration Notes give by pitch. The chip's
   bumps are not known here, and no chip-level grid has been built on the
   abstract. Every regfile and the pilot table have two M5 straps of each
-  net; in R17 the worst drop is 0.85% (5.96 mV) on VDD, at the ungated
+  net; in R19 the worst drop is 0.85% (5.96 mV) on VDD, at the ungated
   clock tap.
 - sign-off's DRC runs on 40 of the die's 196 windows (its default draw).
 - Read by OpenSTA in `shift`, the flops behind clock gates are untimed,
