@@ -12,12 +12,11 @@ These notes collect what the chip needs to place, clock, supply, program and
 test the block. What is seen at the ports and registers is specified in the
 Imandra-PIF Interface, and how the block works in the Imandra-PIF
 Specification. We point to their sections rather than repeat them. The
-notes describe the current design, whose figures come from dev run R19
-with the flow of commit 1e41451. It is not signed off: sign-off ends OPEN on
-two gate-level runs of the bench (see Open items). Release 1.2 (commit 7271aeb, run R15) is the last signed-off
-release, and these notes as they stood at that commit go with it; it lacks
-the mend of a read in flight at a core reset (Interface, section Core
-reset).
+notes describe release 1.3 (commit 447637c), which its release run R20
+signed off, and give that run's figures. Release 1.2 (commit 7271aeb, run
+R15) is the previous release, and these notes as they stood at that commit
+go with it; it lacks the mend of a read in flight at a core reset
+(Interface, section Core reset).
 
 Core clock
 ----------
@@ -28,7 +27,7 @@ Core clock
 at SS and 3.0 fF at FF. The chip tree should treat the pin like the clock pin
 of a large macro with a known insertion delay. The Liberty models carry that
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising
-edge, 289.1 and 321.7 ps at SS, 168.0 and 207.9 ps at FF, run R19), and
+edge, 289.1 and 321.7 ps at SS, 168.0 and 207.9 ps at FF, run R20), and
 sign-off puts the mean clock arrival at the registers at 315.6 ps at SS and
 194.4 ps at FF.
 
@@ -43,7 +42,7 @@ derived.
 Trunk as built
 ~~~~~~~~~~~~~~
 
-The plan is in the Imandra-PIF Specification, section Clocks. In run R19
+The plan is in the Imandra-PIF Specification, section Clocks. In run R20
 the tree stage built it as follows, with every clock buffer and gate in LVT.
 
 .. list-table::
@@ -90,7 +89,7 @@ and ``BUFx3`` cells centre each branch on the tree stage's M5 wire estimate.
 After detailed routing the clock latency ECO re-centres every branch with
 less than 3 ps of room on the extracted wires. In a branch too wide to
 centre it first gives each sink more than 40 um from its tree buffer a
-``BUFx4`` of its own (``clkbuf_far_*``). The final database of run R19 holds
+``BUFx4`` of its own (``clkbuf_far_*``). The final database of run R20 holds
 347 delay cells and one such buffer.
 
 .. figure:: pif_layout.png
@@ -112,7 +111,7 @@ NAME --out doc/clock_table.inc``.
 
 .. include:: clock_table.inc
 
-In run R19 the skew, the gate pins and the insertion window meet their
+In run R20 the skew, the gate pins and the insertion window meet their
 targets in ``func`` and ``shift`` at both corners. Clock nets are routed on M5
 to M7.
 
@@ -123,7 +122,7 @@ pclk and test_clk
 beside the pin and a tap at the centroid of its 93 sinks feeds one branch for
 the flops and one for the two fine gates. The tree is built to the same
 window as ``core_clk``, and sign-off puts its mean arrival at 317.1 ps at SS
-and 187.7 ps at FF (run R19). In ``func`` the two clocks are asynchronous,
+and 187.7 ps at FF (run R20). In ``func`` the two clocks are asynchronous,
 and every path between them is bounded in the constraints with its reason,
 so the chip needs no phase relation between them.
 
@@ -354,7 +353,7 @@ a ``BUFx4`` port buffer (``port_buffer_scan_out_n_out``). Since release 1.2
 the chains are stitched by clock region: each region of ``core_clk`` (lane 0,
 the ungated region, lane 1) runs in a serpentine of its own, and the chains
 cross a region boundary three times in all (374 times in release 1.1, which
-stitched by location). From the stitching report of run R16, which R19 shares:
+stitched by location). From the stitching report of run R20:
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +404,7 @@ To shift, the tester holds ``scan_en`` high and both resets high, and drives
 gate through its test enable and holds every SRAM write and chip enable off.
 Each lockup latch is a ``DLLx1`` clocked by the tree of the flop before it.
 The project's scan shift simulation passes a pattern through every chain of
-the final netlist of run R19 (1,326 shift cycles). Only ``func`` and
+the final netlist of run R20 (1,326 shift cycles). Only ``func`` and
 ``shift`` are constrained, so capture clocking is left to the chip's test
 plan.
 
@@ -425,17 +424,17 @@ each cleared by 0.072 um, so the chip's grid lands on them with V7 from M8.
 
 Sign-off computes the static drop with ideal supplies along the whole length
 of the 12 M7 pins of each net, at the power of the workload run, and finds
-5.96 mV on VDD and 4.47 mV on VSS in run R19, which are 0.85% and 0.64%
+5.96 mV on VDD and 4.47 mV on VSS in run R20, which are 0.85% and 0.64%
 of the 0.7 V supply that it works at, against the specification's 3% per
 rail. A chip grid feeds the pins only where its M8 straps cross them, so its pitch counts. The
 table gives the drop of the block alone with horizontal M8 straps of 0.5 um
 at several pitches per net as the only source, from
 ``scripts/chip_grid_drop.tcl`` (``make chip-grid-drop``) on the placed
-database of run R16, which R19 shares, with the macros at their
+database of run R20, with the macros at their
 budgeted power and the standard cells at the default activity at SS. That
 method is the flow's own and reads higher than sign-off's.
 
-.. list-table:: Drop of the block under a chip grid of M8 straps (flow's method, 0.63 V, run R16)
+.. list-table:: Drop of the block under a chip grid of M8 straps (flow's method, 0.63 V, run R20)
    :header-rows: 1
 
    * - M8 pitch per net (um)
@@ -476,7 +475,7 @@ database (run R6, one M5 strap of each net over lane 0's regfiles) read
    * - Workload
      - Measured by
      - Corner
-     - Power (run R19)
+     - Power (run R20)
    * - Testbench workload run, both lanes at full rate
      - Sign-off's power check
      - TT
@@ -499,7 +498,7 @@ The macro power rests on the budgeted figures in the specification's limits
 and on the macros' typical-only views, so it is an estimate, and so is the
 drop that it feeds. With the macros' views added at their own typical corner,
 ``scripts/idle_power.py`` reports 46.8 mW in the 300G setting and 81.4 mW at
-full load (run R19), which mixes corners and is only a rough guide.
+full load (run R20), which mixes corners and is only a rough guide.
 
 Views
 -----
@@ -508,9 +507,9 @@ Views
 final database, and ``make gds`` the layout. The abstract, the netlist, both
 timing models and both constraint sets of the release are committed in
 ``release/``, and ``signoff run`` requires the ones that it builds to equal
-them. The folder holds the views of run R19, which is not a release;
-release 1.2's are in it at commit 7271aeb and release 1.1's at commit
-b9584cf. The GDS and the SPEF files
+them. The folder holds the views of release 1.3, which the release run R20
+built equal to the committed ones; release 1.2's are in it at commit 7271aeb
+and release 1.1's at commit b9584cf. The GDS and the SPEF files
 stay build outputs; their sizes and checksums are in the run's record.
 
 .. list-table::
@@ -556,10 +555,5 @@ Open items
 * Sign-off feeds the M7 pins along their whole length. The drop under a real
   chip grid depends on its M8 pitch (see Power), and the chip's bumps are not
   known here. No chip-level grid has been built on the abstract.
-* The current design is not signed off. Sign-off ends OPEN: the bench's
-  ``+test=core_reset`` fails at gate level from seed 1 and from all ones, on
-  a wait bound that counts cycles held in APB reset (``signoff/pending``).
-  No ``make signoff`` of the current design has been run from a clean
-  checkout.
 * Skew between the two clock pins in ``shift``, and capture clocking, are not
   analysed.

@@ -248,3 +248,13 @@ Hold is at FF once the tree is built. Area is standard cells and macros.
      - 0 (router and sign-off)
      - 8,933
      - 43,291
+   * - :doc:`r20_release` (R20)
+     - 447637c, clean clone beside the locked copies, empty build and HOME
+     - release run of release 1.3: SIGNOFF PASS, every own check passes; views equal to R19's
+     - +37.2 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 8,933
+     - 43,291

@@ -167,8 +167,8 @@ R18: the release run, stopped
 R18 was ``make signoff THREADS=8`` from a clone of commit 535153f beside the
 locked copies, started after R17's sign-off. When R17's clock region check
 failed it was stopped in its global route stage, since it would build R17's
-layout again. R19 came after it, and no run has built the current design
-from a clean checkout.
+layout again. R19 came after it. The release run R20 (``runs/r20_release.rst``)
+built R19's layout from a clean checkout.
 
 R19: R16 continued with the paired search
 -----------------------------------------
@@ -270,14 +270,14 @@ The GDS and SPEF files of R19 are build outputs and are not committed:
      - 77,368,261
      - ``c5d44d928604993a87bf8e5e8858034311480ca5c2cd6fbdee0bd0d603a15b65``
 
-``runs/r19_supply.png`` (``make supply-image``) shows R19's M7 supply straps
-and the routed trunk of both clocks.
+``make supply-image`` drew the same picture of R19's M7 supply straps and
+routed clock trunk as of R20's (``runs/r20_supply.png``).
 
 Not run or not checked
 ----------------------
 
-- No run of the current design from a clean checkout (R18 was stopped).
+- No run of R19's flow from a clean checkout until R20 (R18 was stopped).
 - ``make hold-classes`` and ``make worst-paths`` were run on R17, not on
-  R19.
+  R19; on R20 they were.
 - The hold path terms that ``make hold-classes`` prints after the classes
   were not read for R17.

@@ -12,40 +12,46 @@ sequence tables. The block is built flat in ASAP7 at 1,125 MHz (888.9 ps) at
 the SS corner, with ten SRAM macros, and handed to the chip as a 132.30 um
 square hard block (see the Imandra-PIF Integration Notes in `doc/`).
 
-![M7 supply pins and clock trunk (run R19)](runs/r19_supply.png)
+![M7 supply pins and clock trunk (release 1.3, run R20)](runs/r20_supply.png)
 
-The final layout of run R19: the VDD and VSS straps on M7 (red), which are
-the block's supply pins, the routed trunk of both clocks (cyan) and the
-outlines of the ten SRAM macros. Drawn by `flow/scripts/image.tcl` with
-`IMAGE_MODE=supply` (`make supply-image`).
+The final layout of release 1.3 (run R20): the VDD and VSS straps on M7
+(red), which are the block's supply pins, the routed trunk of both clocks
+(cyan) and the outlines of the ten SRAM macros. Drawn by
+`flow/scripts/image.tcl` with `IMAGE_MODE=supply` (`make supply-image`).
 
 ## Targets and results
 
-Release 1.2 (commit 7271aeb, release run R15, record `runs/r14_release.rst`)
-is the last release that was signed off. It has a fault that the current
-design mends: a read in flight when `core_rst_n` falls can end with
-PSLVERR low and PRDATA 0. The core's response register now has no reset and
-only an answer loads it (commit 64efbd3), and `make signoff` now fails when
-the clock region check fails (commit dd535b2). The layout was made again
-from synthesis, with two additions to the clock latency ECO: a buffer of
-its own for a far sink in a branch too wide to centre (commit 075a462), and
-chain changes tried together with root sizes (commit 1e41451). The faults,
-their mends and the runs are recorded in `runs/r16_core_reset.rst`.
+Release 1.3 is commit 447637c, and the commits after it change only
+documents and run records. Its figures come from run R20, one
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of
+that commit, with an empty build folder, an empty HOME and the locked
+limits and bench beside it: synthesis to GDS, both clock latency ECO passes,
+the hold ECO, views, `signoff run --release` and every own check, in
+157 minutes. It gives **SIGNOFF PASS pif: 30 passed** (both modes, SS, TT
+and FF, extracted parasitics, with the release bars), and every own check
+passes, so the block is signed off. Sign-off also found the hand-off views
+in `release/` equal to the ones just built, and every recorded figure equal
+to `runs/signoff.csv`. The record is `runs/r20_release.rst`. The block is
+flat, so the sign-off timing is the flat timing of the whole design.
 
-The current design is not signed off. Its figures come from dev run R19,
-R16's build folder continued from the clock latency ECO with the flow of
-commit 1e41451, by `make gds views` and `make signoff
-SIGNOFF_FLAGS=--record`; the views in `release/` and `runs/signoff.csv` are
-R19's. Sign-off gives **SIGNOFF OPEN pif: 28 passed, open: gatesim**: the
-bench's `+test=core_reset` fails on both netlists from seed 1 and from all
-ones, on its wait bound for a pilot write held through both resets (listed
-in `signoff/pending`, see Open items). `make signoff` exits 0, and every
-own check passes, the clock region check among them.
+Release 1.3 changes three things from release 1.2, the previous release
+(commit 7271aeb, run R15, record `runs/r14_release.rst`):
 
-No run has yet built this design from a clean checkout. Release 1.1
-(commit b9584cf, run R9) and release 1.0 (commit 0baf0ad, run R5) can still
-be rebuilt from their own commits with `make signoff THREADS=8` in an empty
-build folder, and so can release 1.2.
+- A read in flight when `core_rst_n` falls ends with its value or with an
+  error (Interface, section Core reset). The core's response register has no
+  reset, and only an answer to an accepted request loads it. In release 1.2
+  such a read could end OKAY with PRDATA 0.
+- `make signoff` fails when the clock region check fails, and a probe needs
+  that check to fail on a copy of the final database with a weak clock root.
+- The clock latency ECO gives a far sink of a branch too wide to centre a
+  buffer of its own, and tries a branch that is still off with every chain
+  change and root size together (Specification, section Clocks). The
+  layout was made again from synthesis.
+
+Release 1.2 and release 1.1 (commit b9584cf, run R9) and release 1.0
+(commit 0baf0ad, run R5) can still be rebuilt from their own commits with
+`make signoff THREADS=8` in an empty build folder; their views are in
+`release/` at those commits.
 
 RTL freeze is declared at commit aeb1ba6, with the outline fixed at a core of
 127.98 um square (474 rows) inside a 132.30 um die, 17,503 um2. Later RTL
@@ -54,38 +60,38 @@ followed, both on failing `+test=core_reset` runs: commit 793fbaf takes the
 core reset out of the training staging register's clock gates, and commit
 64efbd3 takes the reset out of the core's response register.
 
-Figures come from `signoff run` in run R19 (its report), or from the
-project's own scripts named in the row, run by `make signoff` on the same
-database. SRAM timing and power rest on typical-only views and the macros'
-stated figures, so those paths and that power are estimates.
+Figures come from `signoff run --release` in run R20 (its report), or from
+the project's own scripts named in the row, run by `make signoff` on the
+same database. SRAM timing and power rest on typical-only views and the
+macros' stated figures, so those paths and that power are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup slack at SS, both modes | >= 0 | +37.2 ps (`func`), +4,633.1 ps (`shift`) | R19, 1e41451 |
-| hold slack at FF, both modes | >= 0 | +6.8 ps | R19, 1e41451 |
-| placed WNS before the first route | >= -44 ps | 0; on global-route parasitics -17.2 ps before the route stage's repair and +17.7 ps after | R16, dd535b2 |
-| insertion delay, every flop and macro clock pin (SS) | 280 to 350 ps | 283.5 to 349.4 ps in `func` and `shift`; `pclk` 290.8 to 342.2 ps (`scripts/clock_regions.tcl`) | R19, 1e41451 |
-| skew across regions and macros | 80 ps | 18.8 ps at SS, 33.4 ps at FF (`scripts/clock_regions.tcl`); 46.6 ps in sign-off | R19, 1e41451 |
-| regional gate clock pins | within 130 ps | 79.1 ps at SS | R19, 1e41451 |
-| flops outside the pass-through behind a clock gate | >= 85% | 94.9% (`scripts/gated_share.py`) | R19, 1e41451 |
-| SLVT share of cells | <= 25% | 0.1%, 21 of 39,281 cells (`scripts/slvt_share.py`) | R19, 1e41451 |
+| setup slack at SS, both modes | >= 0 | +37.2 ps (`func`), +4,633.1 ps (`shift`) | R20, 447637c |
+| hold slack at FF, both modes | >= 0 | +6.8 ps | R20, 447637c |
+| placed WNS before the first route | >= -44 ps | 0; on global-route parasitics -17.2 ps before the route stage's repair and +17.7 ps after | R20, 447637c |
+| insertion delay, every flop and macro clock pin (SS) | 280 to 350 ps | 283.5 to 349.4 ps in `func` and `shift`; `pclk` 290.8 to 342.2 ps (`scripts/clock_regions.tcl`) | R20, 447637c |
+| skew across regions and macros | 80 ps | 18.8 ps at SS, 33.4 ps at FF (`scripts/clock_regions.tcl`); 46.6 ps in sign-off | R20, 447637c |
+| regional gate clock pins | within 130 ps | 79.1 ps at SS | R20, 447637c |
+| flops outside the pass-through behind a clock gate | >= 85% | 94.9% (`scripts/gated_share.py`) | R20, 447637c |
+| SLVT share of cells | <= 25% | 0.1%, 21 of 39,281 cells (`scripts/slvt_share.py`) | R20, 447637c |
 | utilization at floorplan | 48% | 47.96% | R1, 6f673d3 (outline unchanged since) |
-| static IR drop | 3% per rail | 0.85% (5.96 mV) on VDD, 0.64% (4.47 mV) on VSS, fed along the block's M7 pins; under chip M8 straps see the Integration Notes, Power | R19, 1e41451 |
-| power on the workload | | 43.36 mW, 32.0 mW of it the macros | R19, 1e41451 |
-| idle standard-cell power | <= 18% of full load | 15.6%, 4.45 of 28.58 mW at SS; 300G setting 18.24 mW (`scripts/power_activity.py`, `scripts/idle_power.py`) | R19, 1e41451 |
-| no control output unknown after reset (four-state) | none | none in 300 cycles (`scripts/xcheck.py`, final netlist) | R19, 1e41451 |
-| pass-through structure | two flops per bit | 513 of 513 bits (`scripts/passthrough_structure.py`) | R19, 1e41451 |
-| scan shift through every chain | all chains | 8 chains of 630 to 631 flops (`scripts/scan_shift_sim.py`) | R19, 1e41451 |
-| hand-off views agree | | LEF, netlist, 2 Liberty models and 2 constraint sets agree, supply pins on M7 clear of obstructions; the check fails on 6 bad copies (`scripts/check_views.py`); the views in `release/` are R19's | R19, 1e41451 |
-| DRC, LVS | clean | clean; DRC on 40 of 196 windows, 14,115 markers in 13 rules that stock blocks break | R19, 1e41451 |
-| router violations, overflow | 0 | 0, 0 | R19, 1e41451 |
-| gate-level simulation, every run from three random starts and all ones | all pass | **open**: 20 of 22; `+test=core_reset` fails on both netlists from seed 1 and all ones (bench wait bound, see Open items) | R19, 1e41451 |
-| coverage on the RTL | 90% of lines and branches | 99.3%, 98.0% | R19, 1e41451 |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | R19, 1e41451 |
-| payload per superframe (T = 64, P = 32) | 3,906 | 3,906 (`+test=workload`) | R19, 1e41451 |
-| pass-through | 2 cycles | 2 (`+test=workload`) | R19, 1e41451 |
-| mapper latency | <= 10 cycles | 10 (`+test=workload`) | R19, 1e41451 |
-| placed instances | about 48,000 planned | 43,291 with taps (39,281 cells); the plan was an estimate, and the count is neither padded nor cut | R19, 1e41451 |
+| static IR drop | 3% per rail | 0.85% (5.96 mV) on VDD, 0.64% (4.47 mV) on VSS, fed along the block's M7 pins; under chip M8 straps see the Integration Notes, Power | R20, 447637c |
+| power on the workload | | 43.36 mW, 32.0 mW of it the macros | R20, 447637c |
+| idle standard-cell power | <= 18% of full load | 15.6%, 4.45 of 28.58 mW at SS; 300G setting 18.24 mW (`scripts/power_activity.py`, `scripts/idle_power.py`) | R20, 447637c |
+| no control output unknown after reset (four-state) | none | none in 300 cycles (`scripts/xcheck.py`, final netlist) | R20, 447637c |
+| pass-through structure | two flops per bit | 513 of 513 bits (`scripts/passthrough_structure.py`) | R20, 447637c |
+| scan shift through every chain | all chains | 8 chains of 630 to 631 flops (`scripts/scan_shift_sim.py`) | R20, 447637c |
+| hand-off views agree | | LEF, netlist, 2 Liberty models and 2 constraint sets agree, supply pins on M7 clear of obstructions; the check fails on 6 bad copies (`scripts/check_views.py`); the views in `release/` equal the ones R20 built | R20, 447637c |
+| DRC, LVS | clean | clean; DRC on 40 of 196 windows, 14,115 markers in 13 rules that stock blocks break | R20, 447637c |
+| router violations, overflow | 0 | 0, 0 | R20, 447637c |
+| gate-level simulation, every run from three random starts and all ones | all pass | 22 of 22 (11 runs on the synthesized and the final netlist) | R20, 447637c |
+| coverage on the RTL | 90% of lines and branches | 99.3% of lines (442 of 445), 97.9% of branches (191 of 195) | R20, 447637c |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 | R20, 447637c |
+| payload per superframe (T = 64, P = 32) | 3,906 | 3,906 (`+test=workload`) | R20, 447637c |
+| pass-through | 2 cycles | 2 (`+test=workload`) | R20, 447637c |
+| mapper latency | <= 10 cycles | 10 (`+test=workload`) | R20, 447637c |
+| placed instances | about 48,000 planned | 43,291 with taps (39,281 cells); the plan was an estimate, and the count is neither padded nor cut | R20, 447637c |
 
 The SDC sets no `set_max_transition -clock_path`, so the project has no own
 check of clock pin slew; sign-off's electrical check covers the slew limits.
@@ -100,17 +106,6 @@ repairs slew and setup on the routed database before it mends hold (`runs/r2_eco
 
 ## Open items
 
-- The current design is not signed off (see Targets and results). Sign-off
-  ends OPEN on the two gate-level `+test=core_reset` runs in
-  `signoff/pending`. The bench counts its wait bound of 31 `pclk` cycles
-  from the start of an access phase, including the cycles that an access
-  spends held in APB reset, while the Interface, section APB reset, counts
-  it from the slave's first edge out of reset. From seed 1 and from all ones
-  a pilot write held through both resets is served 33 cycles into its
-  access phase, at least 8 of them before that edge. The previous RTL fails
-  in the same way from these starts, and the bench is held fixed.
-- No `make signoff` has been run on the current design from a clean
-  checkout.
 - One mutant survives (29 of 30 caught): `u_control.state[0]` stuck at 0 in
   the accept term makes the core copy the held APB request a second time,
   in the cycle after it accepts it. The APB side changes that request only
@@ -120,20 +115,23 @@ repairs slew and setup on the routed database before it mends hold (`runs/r2_eco
   holds a write across the end of a core reset (released with, before and
   after the APB reset) and checks the outcome that the interface gives; it
   passes on the design and on the mutant alike.
-- No cell cluster ends 10 ps inside the insertion window at SS: in R19 the
-  least room is 0.6 ps (`clock_lane0_inner_middle`, 65.2 ps wide, which no
-  chain can centre with more room), and in release 1.2 (R15) it was 3.1 ps. With the 5% derates a compact branch at
-  about 315 ps is about 48 ps wide, so a centred branch keeps at most 11 ps
-  at either end, and the clock ECO centres only the branches within 3 ps of
-  an end. Three changes were made toward it: the staging flops beside the
-  table, the span limit at any size, and 125 sinks a branch.
-- The hold repair still ends above its margin at the `rx_data` inputs: in R17
-  they keep 33.5 ps of hold at FF at the median and `map_data` 20.9 ps
-  (release 1.2: 31.3 and 20.5), against the 15 ps margin and the target of
-  about 20 ps.
+- No cell cluster ends 10 ps inside the insertion window at SS, and the
+  least room got smaller with the new layout: 0.6 ps in release 1.3 (R20),
+  against 3.1 ps in release 1.2 (R15). The branch with the least room,
+  `clock_lane0_inner_middle`, is 65.2 ps wide, so even centred it would keep
+  only 2.4 ps at each end. With the 5% derates a compact branch
+  at about 315 ps is about 48 ps wide, so a centred branch keeps at most
+  11 ps at either end, and the clock ECO centres only the branches within
+  3 ps of an end. Three changes were made toward it: the staging flops
+  beside the table, the span limit at any size, and 125 sinks a branch.
+- The hold repair still ends above its margin at the `rx_data` inputs, and
+  further above it than in release 1.2: at FF they keep 33.0 ps of hold at
+  the median in release 1.3 (R20), against 31.3 ps in release 1.2 (R15),
+  with the repair margin at 15 ps and the target at about 20 ps. The
+  `map_data` inputs keep 20.5 ps in both releases (`make hold-classes`).
 - The hold ECO mends a shift endpoint with two BUFx2 whatever its slack: in
   R12, whose late branch left `u_control.access_data` at -25.8 ps in `shift`
-  before the ECO, two were not enough (-3.4 ps at sign-off). In R17 the worst
+  before the ECO, two were not enough (-3.4 ps at sign-off). In R20 the worst
   was -3.5 ps before the ECO (`u_apb_slave.apb_prdata[5]`).
 - The clock ECO never takes out a chain's first cell, so a branch that comes
   late by more than its chain's tail can give cannot be centred (R12).
@@ -145,7 +143,7 @@ repairs slew and setup on the routed database before it mends hold (`runs/r2_eco
   its M8 straps cross, which the Integration Notes give by pitch. The chip's
   bumps are not known here, and no chip-level grid has been built on the
   abstract. Every regfile and the pilot table have two M5 straps of each
-  net; in R19 the worst drop is 0.85% (5.96 mV) on VDD, at the ungated
+  net; in R20 the worst drop is 0.85% (5.96 mV) on VDD, at the ungated
   clock tap.
 - sign-off's DRC runs on 40 of the die's 196 windows (its default draw).
 - Read by OpenSTA in `shift`, the flops behind clock gates are untimed,
@@ -169,7 +167,7 @@ repairs slew and setup on the routed database before it mends hold (`runs/r2_eco
 | `flow/` | ORFS synthesis settings, the constraints (`pif.sdc`, modes `func` and `shift`) and the own layout stages |
 | `scripts/` | own checks: floorplan, scan shift, clock regions, four-state reset check, pass-through structure, gated share, SLVT share, idle power; the clock table of the integration notes |
 | `tests/` | tests of the own checks, with their testbenches and cell models in `tests/cases/` |
-| `signoff/` | the sign-off configuration, the specification's limits and the open items |
+| `signoff/` | the sign-off configuration and the specification's limits |
 | `release/` | the hand-off views of the current release, which sign-off compares with the rebuilt ones |
 | `runs/` | the table of runs, a record of each run that decided something, and the layout pictures |
 

@@ -1,11 +1,11 @@
-# Hand-off views of the current design
+# Hand-off views of release 1.3
 
-These files are the views that chip integration takes. `make views` wrote
-them from the final database of dev run R19 (flow of commit 1e41451), which is not
-signed off (see the README, Targets and results). `signoff run` compares
-each with the one that it builds (`[[rebuilt]]` in `signoff/pif.toml`).
-Release 1.2's views are in this folder at commit 7271aeb, and release 1.1's
-at commit b9584cf.
+These files are the views of release 1.3 (commit 447637c) that chip
+integration takes. `make views` wrote them from the final database of dev
+run R19, and the release run R20 built them again equal to these files.
+`signoff run` compares each with the one that it builds (`[[rebuilt]]` in
+`signoff/pif.toml`). Release 1.2's views are in this folder at commit
+7271aeb, and release 1.1's at commit b9584cf.
 
 | file | view |
 |---|---|
@@ -16,6 +16,6 @@ at commit b9584cf.
 
 The GDS and the SPEF files are build outputs (`build/flow/6_final.gds`,
 `build/flow/views/pif_slow.spef`, `build/flow/views/pif_fast.spef`). Their
-sizes and checksums for R19 are in `runs/r16_core_reset.rst`.
+sizes and checksums for R20 are in `runs/r20_release.rst`.
 How the block is placed, clocked, supplied and programmed is in the
 Imandra-PIF Integration Notes.
